@@ -1,0 +1,353 @@
+Murau-VQM interface
+===================
+
+Murau-VQM scores the reconstructed luma of a video stream against its source, frame by frame. You feed it
+source and reconstructed luma as pixel pairs in vertical stripes, you give it the previous frame's blurred luma
+back from the frame buffer, and it returns the current frame's blurred luma and one score per frame. You load the
+regression model and read status over AHB-Lite. This page gives everything that is seen at the ports and
+registers. The arithmetic behind the score is in the specification.
+
+Ports
+-----
+
+All stream and score ports belong to the core clock ``clk``. The AHB-Lite ports belong to ``hclk``, which is
+asynchronous to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 10 54
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     -
+     - core clock, 1.2 GHz
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low, asserted asynchronously, released inside through a synchronizer
+   * - ``s_axis_pix_tdata[31:0]``
+     - in
+     - ``clk``
+     - source sample in bits 9:0, reconstructed sample in bits 25:16, other bits ignored
+   * - ``s_axis_pix_tuser[15:0]``
+     - in
+     - ``clk``
+     - pair flags, see `Pixel stream`_
+   * - ``s_axis_pix_tlast``
+     - in
+     - ``clk``
+     - last pair of a stripe row
+   * - ``s_axis_pix_tvalid``, ``s_axis_pix_tready``
+     - in, out
+     - ``clk``
+     - AXI4-Stream handshake
+   * - ``s_axis_prev_tdata[15:0]``
+     - in
+     - ``clk``
+     - previous frame's blurred source luma, unsigned 10.6 fixed point
+   * - ``s_axis_prev_tlast``
+     - in
+     - ``clk``
+     - ignored
+   * - ``s_axis_prev_tvalid``, ``s_axis_prev_tready``
+     - in, out
+     - ``clk``
+     - AXI4-Stream handshake
+   * - ``m_axis_blur_tdata[15:0]``
+     - out
+     - ``clk``
+     - current frame's blurred source luma, unsigned 10.6 fixed point
+   * - ``m_axis_blur_tlast``
+     - out
+     - ``clk``
+     - last interior sample of a stripe row
+   * - ``m_axis_blur_tvalid``, ``m_axis_blur_tready``
+     - out, in
+     - ``clk``
+     - AXI4-Stream handshake
+   * - ``m_score_data[39:0]``
+     - out
+     - ``clk``
+     - frame score in bits 31:0 (signed), stream tag in bits 39:32
+   * - ``m_score_valid``, ``m_score_ready``
+     - out, in
+     - ``clk``
+     - valid/ready handshake, same rules as AXI4-Stream
+   * - ``hclk``
+     - in
+     -
+     - AHB clock, 500 MHz
+   * - ``hresetn``
+     - in
+     - ``hclk``
+     - AHB reset, active low, synchronous to ``hclk``
+   * - ``hsel``, ``haddr[12:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``scan_in[7:0]``
+     - in
+     - ``clk``, ``hclk``
+     - scan shift enable and chain inputs, held low in functional operation
+   * - ``scan_out[7:0]``
+     - out
+     - ``clk``, ``hclk``
+     - scan chain outputs
+
+Every input is sampled by a register at its pin and every output comes from a register, so each port has one
+register stage of latency and no combinational path runs from an input to an output.
+
+Pixel stream
+------------
+
+A frame is sent as a sequence of vertical stripes, left to right. Each stripe is sent row by row, top to bottom,
+for the full height of the frame, with ``s_axis_pix_tlast`` on the last pair of every row. A stripe is ``W``
+columns wide: 16 apron columns, ``W - 32`` interior columns, and 16 more apron columns. Stripe ``k`` of a frame
+starts at frame column ``224 k - 16``, so the interior columns of the stripes tile the frame exactly once.
+A 3840-column frame is 17 stripes of 256 columns and one of 64 columns. Apron columns that fall outside the
+frame must carry the frame's pixels mirrored about its edge column (frame column ``-j`` carries column ``j``, and
+column ``F - 1 + j`` carries column ``F - 1 - j`` for a frame of ``F`` columns).
+
+Geometry rules:
+
+- ``W`` is a multiple of 16 from 64 to 256. It is taken from the length of the stripe's first row, and every
+  row of the stripe must have the same length.
+- The frame height ``H`` is a multiple of 16 from 64 to 4096.
+- A frame has at most 2\ :sup:`23` interior pixels.
+- The stripes of one frame are sent back to back. Frames of different streams follow each other and never
+  interleave.
+
+``s_axis_pix_tuser`` marks the frame and stripe structure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - name
+     - meaning
+   * - 7:0
+     - tag
+     - stream tag, read on the pair that starts a frame and returned with the frame's score
+   * - 8
+     - sos
+     - first pair of a stripe
+   * - 9
+     - sof
+     - first pair of a frame (set together with sos)
+   * - 10
+     - first
+     - the frame has no previous frame (set together with sof)
+   * - 11
+     - eos
+     - last pair of a stripe (set together with tlast)
+   * - 12
+     - eof
+     - last pair of a frame (set together with eos)
+   * - 15:13
+     -
+     - ignored
+
+After a core reset the input discards pairs up to the next pair that has sof set. Flags on any other pair than
+the ones above are ignored, and a stream that breaks the geometry rules gives undefined features for that frame
+but never stops the engine.
+
+Throughput is one pair per cycle inside a stripe. Between the last pair of a stripe and the first pair of the next
+one, ``s_axis_pix_tready`` stays low for at most 2,048 cycles while the filters flush the stripe's bottom rows.
+``s_axis_pix_tready`` also falls while:
+
+- the core is in reset,
+- the blurred-luma output has no room (``m_axis_blur`` back-pressure reaches the input through credits),
+- the frame is not a first frame and the previous-luma stream has not delivered the sample that a pair needs,
+- a pair with sof waits for the frame totals of the previous frame to be handed to the fusion unit,
+- a pair with eof waits while the model window is open or requested (see `Loading a model`_).
+
+Previous blurred luma
+---------------------
+
+``s_axis_prev`` carries the previous frame's blurred source luma of the same stream, one sample for each interior
+pixel, in the order in which ``m_axis_blur`` sent them (stripe by stripe, row by row, interior columns left to
+right). The engine reads it only during a frame that does not have the first flag. It takes at most one sample for
+each interior pixel that it has already received, and never more samples than the frame has interior pixels, so a
+frame buffer that offers the next frame's samples early is never read ahead of time. The 32-entry prefetch FIFO
+takes samples as soon as these rules allow. On a first frame no sample is read and the motion feature is zero.
+
+Blurred luma out
+----------------
+
+``m_axis_blur`` carries one sample for each interior pixel of every frame, first frames included, in stripe, row
+and column order. The sample is the 5 by 5 binomial window mean of the source at that pixel, in unsigned 10.6 fixed
+point (see the specification, section "Statistics lane"). ``m_axis_blur_tlast`` is set on the last interior sample
+of each stripe row. A 32-entry FIFO holds samples while ``m_axis_blur_tready`` is low, and the pixel input stops
+when it is full.
+
+Score out
+---------
+
+One score is sent for every frame, in frame order, as ``m_score_data = {tag, score}``. ``m_score_valid`` rises at
+most 1,550 cycles after the last of the frame's six feature totals settles, while ``m_score_ready`` is high.
+``m_score_data`` holds while ``m_score_valid`` is high and ``m_score_ready`` is low. While a score waits, the next
+frame's evaluation waits, and the pixel input stops at the start of the frame after that.
+
+AHB-Lite slave
+--------------
+
+The slave serves 32-bit word accesses in an 8 KB window: registers below 0x1000 and the model from 0x1000.
+``haddr[1:0]`` and ``hsize`` are ignored, so every access reads or writes a whole word. A transfer is taken when
+``hsel``, ``htrans[1]`` and ``hready`` are high. Every transfer crosses into the core domain and back, so
+``hreadyout`` stays low for several ``hclk`` cycles (about 8) in its data phase. Burst transfers are served as
+single transfers, one after another.
+
+The slave answers with an ERROR response (``hresp`` high for two cycles, ``hreadyout`` low in the first) when:
+
+- the core domain is in reset when the transfer is taken,
+- a core reset arrives while the transfer waits for the core domain (the transfer may or may not have been done),
+- the transfer writes a register marked W below, or accesses the model window, while the model window is not open.
+
+Every transfer carries its full address and data, and no register has a side effect on read, so you can repeat
+any transfer that ended with ERROR or that an ``hresetn`` pulse cut off.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 8 12 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x5651_0100
+     - identification
+   * - 0x004
+     - ``STATUS``
+     - R
+     - 0
+     - [0] ``WINDOW_OPEN``: the model window is open. [1] ``BUSY``: a frame is between its eof pair and its score.
+   * - 0x008
+     - ``WINDOW``
+     - RW
+     - 0
+     - [0] ``REQUEST``: ask for the model window
+   * - 0x00C
+     - ``NUM_VECTORS``
+     - RW, W
+     - 0
+     - [8:0] number of support vectors used, 0 to 256 (values above 256 are taken as 256)
+   * - 0x010
+     - ``BIAS``
+     - RW, W
+     - 0
+     - [31:0] signed score bias
+   * - 0x014
+     - ``FRAME_COUNT``
+     - R
+     - 0
+     - [31:0] scores sent since reset
+   * - 0x018
+     - ``LAST_SCORE``
+     - R
+     - 0
+     - [31:0] the last score sent
+   * - 0x01C
+     - ``LAST_TAG``
+     - R
+     - 0
+     - [7:0] the tag of the last score sent
+   * - 0x020
+     - ``LATENCY``
+     - R
+     - 0
+     - [15:0] cycles from the last feature total settling to ``m_score_valid``, for the last score sent
+   * - 0x040 + 4 i
+     - ``SCALE[i]``
+     - RW, W
+     - 0
+     - [15:0] signed log2 scale of feature ``i`` (i = 0 to 5), in units of 2\ :sup:`-11`
+   * - 0x060 + 4 i
+     - ``OFFSET[i]``
+     - RW, W
+     - 0
+     - [15:0] signed offset of feature ``i``, Q3.12
+   * - 0x080 to 0x08C
+     - reserved
+     - R
+     - 0
+     - reserved for per-level masking coefficients, read as zero, writes ignored
+   * - 0x100 + 16 i
+     - ``TOTAL[i]``
+     - R
+     - 0
+     - +0x0 numerator [31:0], +0x4 numerator [39:32], +0x8 denominator [31:0], +0xC denominator [39:32] of
+       feature ``i`` (i = 0 to 5), the last settled total of that feature
+   * - 0x1000 + 16 j + 4 w
+     - ``MODEL[j]``
+     - RW, W
+     -
+     - word ``w`` (0 to 3) of support vector ``j`` (0 to 255)
+
+Each ``TOTAL[i]`` holds the last frame's total of its feature from the cycle in which it settles until the same
+total of the next frame settles, so read them after ``m_score_valid`` and before the next frame ends. Other
+addresses below 0x1000 read as zero and ignore writes. Unused upper bits read as zero; ``SCALE`` and
+``OFFSET`` read back sign-extended.
+
+Features are numbered 0 to 3 for the information-fidelity ratio at scales 0 to 3, 4 for detail loss and 5 for
+motion. A support vector is 128 bits: six signed 16-bit centres ``c[0]`` to ``c[5]`` (Q3.12) and a signed 32-bit
+weight ``alpha``. Word 0 holds ``{c[1], c[0]}``, word 1 ``{c[3], c[2]}``, word 2 ``{c[5], c[4]}`` and word 3
+``alpha``. Writes of words 0 to 2 go to a staging register, and a write of word 3 stores the whole vector, from
+the staging register and the written word, in the model memory. A read returns the stored word, not the staging
+register.
+
+Loading a model
+---------------
+
+The model memory, ``NUM_VECTORS``, ``BIAS``, ``SCALE`` and ``OFFSET`` change only while the model window is open,
+so every score comes from one complete model. To load a model:
+
+1. Write ``WINDOW.REQUEST = 1``. From then on the pixel input holds back the next pair with eof.
+2. Poll ``STATUS`` until ``WINDOW_OPEN`` is 1. It opens once every frame whose eof pair was taken has sent its
+   score.
+3. Write the support vectors (four words each, word 3 last), ``NUM_VECTORS``, ``BIAS``, ``SCALE`` and ``OFFSET``.
+4. Write ``WINDOW.REQUEST = 0``. The window closes and the pixel input goes on.
+
+Frames keep streaming while the window is open, up to the pair with eof of the frame in progress. Writes of
+the W registers while the window is closed end with ERROR and change nothing.
+
+Resets
+------
+
+Both resets are active low, and either one can be asserted alone, at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - reset
+     - minimum low time
+     - effect
+   * - ``rst_n``
+     - 8 ns
+     - Clears the whole core domain: frames in progress are dropped without a score, both stream FIFOs are
+       emptied, totals are cleared and every register returns to its reset value. The model memory keeps its
+       contents. ``s_axis_pix_tready``, ``s_axis_prev_tready``, ``m_axis_blur_tvalid`` and ``m_score_valid`` are
+       low from the first ``clk`` edge after ``rst_n`` falls until the reset has been released. The AHB slave
+       answers every transfer with ERROR while the core domain is in reset, and ends a transfer that waits for it
+       with ERROR. After the reset the pixel input takes and discards pairs up to the next pair with sof.
+   * - ``hresetn``
+     - 2 ``hclk`` cycles
+     - Clears the AHB half of the register crossing. The core domain and the streams go on undisturbed. A transfer
+       cut off by ``hresetn`` may or may not have been done. The slave takes a transfer in the first cycle after
+       ``hresetn`` rises, and holds it with ``hreadyout`` low until the core half has finished any earlier request.

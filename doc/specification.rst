@@ -1,0 +1,549 @@
+Murau-VQM specification
+=======================
+
+Murau-VQM is the video-quality metric engine of a cloud transcoder. Each engine scores two 4K60 streams frame by
+frame for closed-loop rate control. It compares the reconstructed luma of a frame with its source and reduces six
+features of the pair (information fidelity at four scales, detail loss and motion) to one score with a
+radial-basis support-vector regressor. It runs at 1.2 GHz in ASAP7 and takes one pixel pair per cycle.
+
+The ports, registers and the rules that you see at them are in the interface guide. This document gives the
+function to the bit, the units and their pipelines, the memories, clocks, resets and modes, the levels of the
+physical design, and the derivation of the main sizes and margins. The reference model in ``model/`` computes
+exactly what is written here, and the testbench checks the RTL against it.
+
+Data flow
+---------
+
+Pixel pairs enter at the west edge and results leave at the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - unit
+     - function
+     - rate
+   * - ``vqm_pix_in``
+     - AXI4-Stream slave, stripe geometry, row and column positions, flow control, scale-0 beats for lane 0
+     - 1 pair/cycle
+   * - ``vqm_lane`` (two)
+     - 5-tap binomial window on x, y, x², y² and xy in both directions, means, variances and covariance, the gain
+       ``g`` by a pipelined divider, three log2 conversions, per-pixel fidelity terms
+     - 1 pixel/cycle each
+   * - ``vqm_pyramid``
+     - decimates each lane's window means 2:1 in both directions into the next scale and schedules scales 1 to 3
+       into lane 1, with the flush beats at the end of a stripe
+     - scales 1, 2, 3 at 1/4, 1/16, 1/64
+   * - ``vqm_dlm``
+     - four levels of 2x2 Haar split, restoration, 3x3 cross-band contrast masking, per-position detail-loss terms
+     - at most 1/2 position/cycle at level 1
+   * - ``vqm_temporal``
+     - blurred-luma output and previous-luma input, absolute differences for the motion feature
+     - 224/256 samples/cycle
+   * - ``vqm_totals``
+     - frame totals of the six features' numerators and denominators, double buffered by frame
+     -
+   * - ``vqm_fusion``
+     - feature formation, support-vector loop, score output, model memory and the fusion registers
+     - 1 feature/cycle
+   * - ``vqm_ahb``, ``vqm_regbus``
+     - AHB-Lite slave in the ``hclk`` domain, one handshake crossing, register bus in the core domain
+     -
+
+Lane 0 serves scale 0 at one pixel per cycle. The window means of a scale, taken at even rows and even columns,
+are the pixels of the next scale, so the pyramid needs no line memory. Lane 1 serves scales 1 to 3, interleaved
+pixel by pixel, with a load of 0.33 and bursts of up to 0.875 pixels a cycle. Lane 0's source mean at scale 0 is
+also the blurred luma that the temporal unit sends out and compares with the previous frame.
+
+The package parameter ``LANES`` is 2. A build with one lane, in which all scales share lane 0 and throughput
+falls to 0.75 pairs a cycle, is described by the plan but is not implemented (see the run records for the cell
+counts that decided it).
+
+Stripes and scales
+------------------
+
+A stripe is ``W`` columns wide and ``H`` rows high (the frame's height), with the interior columns
+``16 <= c < W - 16``. Scale ``s`` (0 to 3) of a stripe has ``W_s = W >> s`` columns and ``H_s = H >> s`` rows.
+Its interior columns are ``16 >> s <= c < (W - 16) >> s``. Detail-loss level ``k`` (1 to 4) has ``W >> k``
+positions a row and ``H >> k`` rows, and its interior positions are ``16 >> k <= j < (W - 16) >> k``. Only interior
+columns and positions count in the features. Every row counts.
+
+Every filter extends a stripe by mirroring about its edge sample, in each scale and level separately:
+
+.. code-block:: text
+
+   mirror(j, N) = -j           for j < 0
+                = 2N - 2 - j   for j >= N
+                = j            otherwise
+
+Horizontally ``N`` is the width of the scale or level in the stripe, vertically its height. Each stripe is
+computed on its own, exactly as the hardware does it.
+
+Difference from a whole-frame computation
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A statistic at scales 0 to 3 reaches 2, 6, 14 and 30 scale-0 columns from its centre, and a detail-loss mask at
+levels 1 to 4 reaches 4, 8, 16 and 32. The 16-column apron covers scales 0 to 2 and levels 1 to 3. At scale 3 the
+interior positions 2, 3 and 29 of a 256-column stripe (2, 3 and 5 of a 64-column stripe) read mirrored samples
+where a whole-frame computation would read the neighbouring stripe, and so do the interior level-4 positions next
+to each stripe edge. The features therefore differ slightly from a whole-frame computation along every seam. The
+reference model computes stripe by stripe and matches the hardware exactly.
+
+Statistics lane
+---------------
+
+Each sample is a 10-bit unsigned integer: the source ``x`` and reconstructed ``y`` at scale 0, and the rounded
+window means at scales 1 to 3. All arithmetic is on integers and every step below is exact unless it says
+otherwise.
+
+Horizontal filter
+^^^^^^^^^^^^^^^^^
+
+For each of the five quantities ``q`` in ``x``, ``y``, ``x*x``, ``y*y`` and ``x*y`` of a sample, and weights
+``w = [1, 4, 6, 4, 1]``:
+
+.. code-block:: text
+
+   Hq(r, c) = sum over k = -2..2 of w[k+2] * q(r, mirror(c + k, W_s))
+
+``Hx`` and ``Hy`` fit in 14 bits, ``Hxx``, ``Hyy`` and ``Hxy`` in 24 bits. The five values of one pixel form a
+100-bit line-buffer word.
+
+Vertical filter
+^^^^^^^^^^^^^^^
+
+.. code-block:: text
+
+   Sq(r, c) = sum over k = -2..2 of w[k+2] * Hq(mirror(r + k, H_s), c)
+
+``Sx`` and ``Sy`` fit in 18 bits, ``Sxx``, ``Syy`` and ``Sxy`` in 28 bits. The window means are
+``Sx / 256`` and ``Sy / 256``.
+
+Pyramid and blurred luma
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The pixel of scale ``s + 1`` at row ``i`` and column ``j`` is
+
+.. code-block:: text
+
+   x(s+1, i, j) = (Sx(s, 2i, 2j) + 128) >> 8
+   y(s+1, i, j) = (Sy(s, 2i, 2j) + 128) >> 8
+
+The blurred luma sample of an interior scale-0 pixel is ``blur = (Sx(0, r, c) + 2) >> 2``, unsigned 10.6 fixed
+point, at most 65,472.
+
+Moments and gain
+^^^^^^^^^^^^^^^^
+
+.. code-block:: text
+
+   vx = (256 * Sxx - Sx * Sx) >> 12          unsigned, < 2^23
+   vy = (256 * Syy - Sy * Sy) >> 12          unsigned, < 2^23
+   cv = (256 * Sxy - Sx * Sy) >>> 12         signed (arithmetic shift, rounds toward minus infinity)
+
+These are 16 times the window variances and covariance in squared 10-bit units. The constants are the noise
+variance ``N = 512`` (2 in squared 8-bit units) and the flatness threshold ``T = 16`` (a variance of 1).
+
+.. code-block:: text
+
+   if vx < T:        vx0 = 0,  g = 0
+   elif cv <= 0:     vx0 = vx, g = 0
+   else:             vx0 = vx, g = min((cv << 11) / vx, 2^20 - 1)
+   p = (g * cv) >> 11                        0 when g = 0
+   sv = vy - p                               signed
+   if vy < T:        p = 0,  sv = 0
+   sv = max(sv, T)
+
+The division rounds toward zero, so ``g`` is unsigned 9.11 fixed point.
+
+Fidelity terms
+^^^^^^^^^^^^^^
+
+With ``A = p + sv + N``, ``B = sv + N`` and ``C = vx0 + N``, and the log2 converter ``L`` below:
+
+.. code-block:: text
+
+   num = L(A) - L(B)          unsigned, 17 bits
+   den = L(C) - 18432         unsigned, 17 bits (18432 = L(512))
+
+``num`` and ``den`` are in units of 2\ :sup:`-11`. The totals add them over the interior columns of every row at
+each scale.
+
+Log2 and exp2 converters
+------------------------
+
+One log2 converter ``vqm_log2`` serves the lanes and the fusion unit. For an unsigned input ``v``:
+
+.. code-block:: text
+
+   u = max(v, 1)
+   e = floor(log2(u))                         position of the leading one
+   f = ((u << 8) >> e) - 256                  the 8 bits below the leading one, zero-filled
+   L(v) = 2048 * e + LOG2_TABLE[f]
+   LOG2_TABLE[i] = round(2048 * log2(1 + i / 256))      i = 0..255, values 0..2042
+
+``round`` rounds halves up. ``L`` is in units of 2\ :sup:`-11` and is below 2\ :sup:`17` for inputs below
+2\ :sup:`40`.
+
+The exp2 function takes a signed input ``v`` in units of 2\ :sup:`-11` and a number of fraction bits ``q`` of its
+result:
+
+.. code-block:: text
+
+   M = EXP2_TABLE[(v & 2047) >> 3]
+   EXP2_TABLE[i] = round(4096 * 2^(i / 256))             i = 0..255, values 4096..8170
+   t = (v >> 11) + q - 12                                arithmetic shift
+   E(v, q) = M << t      for t >= 0
+           = M >> (-t)   for t < 0                       (0 once -t >= 13)
+
+Detail loss
+-----------
+
+Haar split
+^^^^^^^^^^
+
+Level 1 splits the source and the reconstructed pixels of the stripe, level ``k + 1`` splits the LL band of level
+``k``. For the 2x2 block ``a b / c d`` of rows ``2i, 2i + 1`` and columns ``2j, 2j + 1`` of its input:
+
+.. code-block:: text
+
+   LL = (a + b + c + d + 2) >> 2      10 bits, the next level's input
+   BH = a + b - c - d                 signed, 13 bits
+   BV = a - b + c - d
+   BD = a - b - c + d
+
+Source coefficients are ``o``, reconstructed ones ``t``. The three bands of one block form one position.
+
+Restoration
+^^^^^^^^^^^
+
+For each band:
+
+.. code-block:: text
+
+   r = sign(o) * min(|o|, |t|)   when o and t are both positive or both negative
+     = 0                         otherwise
+   a = t - r
+
+Each position keeps ``|r|`` of the three bands (12 bits each) and ``A = |a_H| + |a_V| + |a_D|`` (14 bits).
+
+Contrast masking
+^^^^^^^^^^^^^^^^
+
+The mask of position ``(i, j)`` of level ``k`` sums ``A`` over its 3x3 neighbourhood, mirrored at the edges of
+the level, and scales it by 1/32:
+
+.. code-block:: text
+
+   S = sum over di, dj = -1..1 of A(mirror(i + di, H >> k), mirror(j + dj, W >> k))
+   m = S >> 5
+   num = max(|r_H| - m, 0) + max(|r_V| - m, 0) + max(|r_D| - m, 0)
+   den = |o_H| + |o_V| + |o_D|
+
+The same threshold scale (1/32) applies at every level. The totals add ``num`` and ``den`` over the interior
+positions of all four levels into one numerator and one denominator.
+
+Motion
+------
+
+For each interior scale-0 pixel the temporal unit sends ``blur`` out and takes the previous frame's sample
+``prev`` in. The motion numerator adds ``|blur - prev|`` over the frame's interior pixels, or 0 for each pixel of a
+first frame. The motion denominator is the number of interior pixels.
+
+Totals
+------
+
+The totals unit keeps one numerator and one denominator, 40 bits each, for each feature:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - feature
+     - name
+     - numerator / denominator
+   * - 0 to 3
+     - fidelity, scale ``s``
+     - sum of ``num`` / sum of ``den`` over the interior columns of scale ``s``
+   * - 4
+     - detail loss
+     - sum of ``num`` / sum of ``den`` over the interior positions of levels 1 to 4
+   * - 5
+     - motion
+     - sum of ``|blur - prev|`` / number of interior pixels
+
+A total settles in the cycle in which its last term of the frame has been added. The six totals of a frame move
+together to the fusion unit's side of the double buffer as each settles, and the accumulating side is cleared for
+the next frame. No overflow occurs for frames of up to 2\ :sup:`23` interior pixels.
+
+Fusion
+------
+
+Feature formation
+^^^^^^^^^^^^^^^^^
+
+For each feature ``i``, with the numerator ``n`` and denominator ``d`` of its totals, the fusion unit forms
+
+.. code-block:: text
+
+   lf = L(n) - L(d) + SCALE[i]                 signed, units of 2^-11
+   y = min(E(lf, 12), 32767)
+   x[i] = clamp(y + OFFSET[i], -32768, 32767)
+
+``x[i]`` is signed Q3.12. ``SCALE`` carries the feature's slope and the square root of the kernel's ``gamma``
+(times the square root of log2(e)), and ``OFFSET`` its intercept, so a model trained on features
+``x = slope * ratio + intercept`` with kernel ``exp(-gamma * |x - c|^2)`` is loaded with
+``SCALE = 2048 * log2(slope * sqrt(gamma * log2(e)))`` and ``OFFSET`` and centres scaled by the same square root.
+
+Support-vector loop
+^^^^^^^^^^^^^^^^^^^
+
+For each support vector ``j`` below ``NUM_VECTORS``:
+
+.. code-block:: text
+
+   dist = sum over i of (x[i] - c[j][i])^2          Q6.24, < 2^35
+   dd = dist >> 13                                  units of 2^-11
+   k = 0                when dd >= 2^15
+     = E(-dd, 15)       otherwise                   Q1.15, 0..32768
+   acc = acc + alpha[j] * k                         signed, 56 bits, starts at 0
+
+   score = clamp((acc >>> 15) + BIAS, -2^31, 2^31 - 1)
+
+The loop reads one support vector every six cycles and takes one feature a cycle, in the order 5, 4, 0, 1, 2, 3
+(motion, detail loss, then the fidelity scales), which is the order in which the totals settle. With
+``NUM_VECTORS = 0`` the score is ``BIAS``.
+
+Timing
+^^^^^^
+
+The formation pipeline takes each feature as its total settles. The loop starts as soon as every feature will be
+formed by the cycle that first needs it, so at most 2 cycles pass between the last total settling and the loop's
+first cycle. The loop takes ``6 * NUM_VECTORS`` cycles (1,536 for 256 vectors). Its tail (the last square and
+sum, exp2, the weight product and sum, the bias and the output register) takes at most 10 cycles, so
+``m_score_valid`` rises at most 1,548 cycles after the last total settles, against the 1,550 allowed. The model
+word for a vector is read from the model memory ahead of its first cycle, so the loop never waits for the memory.
+
+The fusion unit copies ``NUM_VECTORS``, ``BIAS``, ``SCALE`` and ``OFFSET`` at the start of each evaluation. Since
+these and the model memory change only while the model window is open, and the window opens only when no frame is
+between its eof pair and its score, every score uses one complete model.
+
+Flow control
+------------
+
+The statistics lanes and the detail-loss unit have no stall. Every unit between the pixel input and the totals
+is a fixed-latency pipeline that moves only when a beat enters it, so the pixel input decides all back-pressure:
+
+- Blurred luma: ``vqm_pix_in`` holds one credit for each entry of the 32-entry output FIFO. A beat that will
+  produce a blurred-luma sample takes a credit when it enters lane 0, and a credit returns when ``m_axis_blur``
+  sends a sample.
+- Previous luma: on a frame that is not a first frame, a beat that will produce a blurred-luma sample enters lane 0
+  only when a previous-luma sample for it is in the prefetch FIFO and not yet promised to an earlier beat.
+  ``s_axis_prev_tready`` is high only while the frame is not a first frame, the FIFO has room, and fewer samples
+  have been taken for the frame than interior pairs have been taken at the input.
+- Frame start: a pair with sof waits until the totals of the previous frame have moved to the fusion side.
+- Model window: a pair with eof waits while ``WINDOW.REQUEST`` is set.
+- Stripe turnaround: after the pair with eos, the input stops until lane 0 has taken its flush beats, and the
+  pyramid, lane 1 and the detail-loss unit have finished the stripe's last rows at every scale and level.
+
+Stripe turnaround
+^^^^^^^^^^^^^^^^^
+
+The vertical filters need two rows below the last one, which the mirror supplies from the line buffer. After the
+pair with eos, lane 0 takes 2 beats to finish the last row's horizontal filter and ``2 W`` flush beats for the
+last two rows. Lane 1 then finishes scales 1 to 3 in turn (``2 + 2 W_s`` beats each), interleaved with the last
+scale-1 and scale-2 pixels that the flush produces. For ``W = 256`` that is 514 beats in lane 0 and 454 in lane 1,
+about 1,000 cycles with the pipeline latencies, within the 2,048 cycles that the frame budget allows.
+
+Unit boundaries
+---------------
+
+Pixel beats
+^^^^^^^^^^^
+
+``vqm_pix_in`` sends every accepted pair to ``vqm_dlm`` and, as scale-0 beats, to lane 0. The pixel bus to the
+detail-loss unit is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - ``px_valid``
+     - a pair is taken this cycle
+   * - ``px_x[9:0]``, ``px_y[9:0]``
+     - source and reconstructed sample
+   * - ``px_col[7:0]``
+     - column in the stripe
+   * - ``px_first_row``
+     - the pair is in the stripe's first row
+   * - ``px_last_col``
+     - last pair of its row (tlast)
+   * - ``px_eos``, ``px_eof``
+     - last pair of the stripe, of the frame
+
+The detail-loss unit answers with ``dlm_flush_done``, a one-cycle pulse after the last term of a stripe has been
+sent, and ``dlm_frame_done`` in the same cycle when that stripe ended a frame.
+
+Feature terms
+^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - ``vif_valid``, ``vif_scale[1:0]``, ``vif_num[16:0]``, ``vif_den[16:0]``
+     - one interior fidelity term from a lane
+   * - ``dlm_valid``, ``dlm_num[15:0]``, ``dlm_den[15:0]``
+     - one interior detail-loss position
+   * - ``motion_valid``, ``motion_diff[15:0]``
+     - one interior motion term (0 on a first frame)
+   * - ``settle[5:0]``
+     - one-cycle pulses: the last term of the frame for each feature has been sent (for motion and detail loss
+       from their units, for the fidelity scales from the pyramid's record of the lanes' last beats)
+
+Register bus
+^^^^^^^^^^^^
+
+``vqm_regbus`` performs one access at a time in the core domain. It sends ``rb_valid`` for one cycle with
+``rb_write``, ``rb_addr[12:2]`` and ``rb_wdata[31:0]``, and a one-hot select for the unit that owns the address.
+That unit answers with ``rb_done`` for one cycle, ``rb_rdata[31:0]`` and ``rb_error``, at most 4 cycles later.
+Addresses that no unit owns are answered by ``vqm_regbus`` with zero. The detail-loss unit owns 0x080 to 0x09F
+and answers zero in this release.
+
+Memories
+--------
+
+All 16 memories are the kit's single-port ``fakeram_256x128`` and ``fakeram_256x64``, each behind a wrapper
+(``vqm_sram_256x128``, ``vqm_sram_256x64``). No memory is read and written in the same cycle, and read data is
+used only in the cycle after the read. Their Liberty is typical-only, so every figure that rests on them is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - memory
+     - where
+     - word layout
+   * - 5 x 256x128 per lane
+     - line buffer, banks 0 to 4
+     - one pixel a word: ``Hx`` [13:0], ``Hy`` [27:14], ``Hxx`` [51:28], ``Hyy`` [75:52], ``Hxy`` [99:76].
+       Row ``r`` of a scale goes to bank ``r mod 5``. Scale 0 uses words 0 to 255, scales 1, 2 and 3 use words
+       0 to 127, 128 to 191 and 192 to 223. For each pixel the vertical filter reads four banks while the
+       current row is written to the fifth.
+   * - 2 x 256x64
+     - detail loss, Haar rows
+     - the even input row of each level, for the 2x2 blocks of the odd row. Level 1 in one memory, levels 2 to 4
+       in the other.
+   * - 3 x 256x64
+     - detail loss, band rows
+     - one position a word: ``|r_H|`` [11:0], ``|r_V|`` [23:12], ``|r_D|`` [35:24], ``A`` [49:36]. Each level has its
+       own address range, and its rows rotate through the three memories: for each position two are read (rows
+       ``i - 1`` and ``i - 2``) and the new row is written into the third.
+   * - 1 x 256x128
+     - fusion
+     - the model, one support vector a word, laid out as in the interface guide
+
+The detail-loss levels share the band-row memories in a fixed slot schedule by cycle: level 1 on odd cycles,
+level 2 on cycles 0 mod 4, level 3 on cycles 2 mod 8 and level 4 on cycles 6 mod 16. The busiest row uses 15/16
+of a memory.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 22 44
+
+   * - clock
+     - port
+     - period
+     - mode
+   * - ``core_clk``
+     - ``clk``
+     - 0.833 ns
+     - ``func``
+   * - ``ahb_clk``
+     - ``hclk``
+     - 2.0 ns, asynchronous
+     - ``func``
+   * - ``shift_clk``, ``shift_hclk``
+     - ``clk``, ``hclk``
+     - 5.0 ns, timed together
+     - ``shift``
+
+Uncertainty is 30 ps for setup and 8 ps for hold on every clock. ``scan_en`` is low in ``func`` and high in
+``shift``.
+
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in the core domain, whose
+flops are the only ones with an asynchronous reset. The synchronizer drives a reset register in the top, which
+drives each unit and, through one more register, each lane. Every other flop has a synchronous reset or none
+(data registers). ``hresetn`` is already synchronous to ``hclk`` and is the AHB logic's synchronous reset directly.
+
+The minimum low time of ``rst_n`` is 8 ns. It covers the synchronizer, the two reset registers and one more
+``clk`` edge (5 cycles, 4.2 ns), and it lets the AHB half see the core reset through its own two-flop
+synchronizer with one ``hclk`` edge to spare (3 cycles, 6 ns). The minimum low time of ``hresetn`` is 2 ``hclk``
+cycles, one edge to clear the AHB half and one to spare.
+
+Clock gating is architectural: one ``vqm_clock_gate`` for each unit and pipeline group, whose enable is the OR of
+every valid stage of the group and the domain's reset, so a synchronous reset reaches every flop and a pipeline
+drains when its input pauses. Synthesis adds gates on enable registers of 8 bits or more. Every gate's test enable
+is ``scan_en``.
+
+Register crossing
+^^^^^^^^^^^^^^^^^
+
+The AHB half takes a transfer, holds its address and write data in registers that have no reset, and raises a
+request through a four-phase handshake (request and acknowledge, each through a two-flop ``vqm_sync``). It raises
+the request only while the synchronized acknowledge is low, so after an ``hresetn`` pulse it first waits for the
+core half to finish any earlier request. The core half performs the access on the register bus when it sees the
+request, raises the acknowledge with the read data and error flag, and lowers it when the request falls. Each half
+returns to idle under its own reset. A synchronized copy of the core reset makes the AHB half answer ERROR while the
+core domain is in reset, and end a waiting transfer with ERROR. No access in the core domain waits for an
+evaluation, so the core half always finishes within a few cycles.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 52 20
+
+   * - level
+     - module
+     - contents
+     - planned cells
+   * - top
+     - ``murau_vqm``
+     - input, pyramid, detail loss, temporal, totals, fusion, AHB and register bus, output FIFOs, 6 memories
+     - 20,000
+   * - partition
+     - ``vqm_lane``
+     - one statistics lane with its 5 memories, placed as ``u_lane0`` and ``u_lane1``
+     - 17,000
+
+Both lane copies use one hardened view with no parameter override. The lane has eight scan segments
+(``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``) declared in its RTL.
+
+Clock tree
+----------
+
+``clk`` enters at the southwest corner. Insertion delay from the pin to every register and memory clock pin,
+across levels, is at most 350 ps, and skew at most 80 ps. The lane's own insertion is budgeted at 200 ps and the
+top's tree to each lane's clock pin at 120 ps, so lane registers arrive near 320 ps and the top's registers are
+balanced to them.
+
+The memories' clock pins arrive about 25 ps before their registers, which eases the memories' 50 ps input hold
+and costs their read paths nothing. That offset is part of the skew, so the 80 ps are shared as 20 ps among the
+lane's registers, 20 ps among the top's registers, 15 ps between the levels and 25 ps for the memory offset.
+
+Power
+-----
+
+The static drop limit of 3% per rail is shared as 2.4% for the top and 0.6% for the lane, since their drops add.
+Memory power is each 256x128 macro's Liberty figure (about 3.4 mW at full rate) plus 0.64 mW, to reach its 4 mW
+estimate, and each 256x64 macro's Liberty figure as it stands, which is above its 2.5 mW estimate.
