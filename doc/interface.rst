@@ -246,7 +246,7 @@ Registers
      - ``NUM_VECTORS``
      - RW, W
      - 0
-     - [8:0] number of support vectors used, 0 to 256 (values above 256 are taken as 256)
+     - [8:0] number of support vectors used, 0 to 256. The field reads back as written, and a value above 256 is used as 256.
    * - 0x010
      - ``BIAS``
      - RW, W
