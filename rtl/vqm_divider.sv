@@ -1,0 +1,79 @@
+// Gain divider
+
+module vqm_divider (
+  input  logic        clk,
+
+  // operands
+  input  logic [21:0] numerator,
+  input  logic [21:0] denominator,
+
+  // quotient, min((numerator << 11) / denominator, 2^20 - 1), with its denominator
+  output logic [19:0] quotient,
+  output logic [21:0] quotient_denominator
+);
+
+  localparam int STAGES = 10;
+
+  logic [21:0] remainder [STAGES+1];
+  logic [21:0] divisor [STAGES+1];
+  logic [23:0] divisor_triple [STAGES+1];
+  logic [9:0]  dividend_low [STAGES+1];
+  logic [19:0] digits [STAGES+1];
+  logic        saturate [STAGES+1];
+
+  // Prepare the operands. The quotient saturates when numerator >= denominator * 2^9; otherwise the top 13 bits
+  // of the shifted numerator are below the divisor and start the remainder.
+  always_ff @(posedge clk) begin
+    saturate[0] <= {9'd0, numerator} >= {denominator, 9'd0};
+    remainder[0] <= {9'd0, numerator[21:9]};
+    dividend_low[0] <= {numerator[8:0], 1'b0};
+    divisor[0] <= denominator;
+    divisor_triple[0] <= {2'd0, denominator} + {1'b0, denominator, 1'b0};
+    digits[0] <= '0;
+  end
+
+  // Retire two quotient bits a stage
+  for (genvar k = 0; k < STAGES; k++) begin : g_stage
+    logic [23:0] partial;
+    logic [24:0] less_one;
+    logic [24:0] less_two;
+    logic [24:0] less_three;
+    logic [1:0]  digit;
+    logic [21:0] next_remainder;
+
+    assign partial = {remainder[k], dividend_low[k][9:8]};
+    assign less_one = {1'b0, partial} - {3'd0, divisor[k]};
+    assign less_two = {1'b0, partial} - {2'd0, divisor[k], 1'b0};
+    assign less_three = {1'b0, partial} - {1'b0, divisor_triple[k]};
+
+    // Pick the largest multiple that fits
+    always_comb begin
+      if (!less_three[24]) begin
+        digit = 2'd3;
+        next_remainder = less_three[21:0];
+      end else if (!less_two[24]) begin
+        digit = 2'd2;
+        next_remainder = less_two[21:0];
+      end else if (!less_one[24]) begin
+        digit = 2'd1;
+        next_remainder = less_one[21:0];
+      end else begin
+        digit = 2'd0;
+        next_remainder = partial[21:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      remainder[k+1] <= next_remainder;
+      dividend_low[k+1] <= {dividend_low[k][7:0], 2'd0};
+      divisor[k+1] <= divisor[k];
+      divisor_triple[k+1] <= divisor_triple[k];
+      digits[k+1] <= {digits[k][17:0], digit};
+      saturate[k+1] <= saturate[k];
+    end
+  end
+
+  assign quotient = saturate[STAGES] ? 20'hFFFFF : digits[STAGES];
+  assign quotient_denominator = divisor[STAGES];
+
+endmodule

@@ -1,0 +1,320 @@
+// Pixel input
+
+module vqm_pix_in (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  // pixel stream
+  input  logic [31:0] s_axis_pix_tdata,
+  input  logic [15:0] s_axis_pix_tuser,
+  input  logic        s_axis_pix_tlast,
+  input  logic        s_axis_pix_tvalid,
+  output logic        s_axis_pix_tready,
+
+  // scale-0 beats to lane 0
+  output logic        lane_valid,
+  output logic [9:0]  lane_x,
+  output logic [9:0]  lane_y,
+  output logic [7:0]  lane_column,
+  output logic        lane_first_row,
+  output logic        lane_flush,
+
+  // pixel bus to detail loss
+  output logic        px_valid,
+  output logic [9:0]  px_x,
+  output logic [9:0]  px_y,
+  output logic [7:0]  px_col,
+  output logic        px_first_row,
+  output logic        px_last_col,
+  output logic        px_eos,
+  output logic        px_eof,
+  input  logic        dlm_flush_done,
+
+  // stripe turnaround with the pyramid
+  input  logic        stripe_done,
+  output logic        stripe_ends_frame,
+
+  // blurred-luma credits and previous-luma reservation
+  input  logic        blur_credit,
+  input  logic        prev_arrived,
+  output logic        interior_taken,
+
+  // frame control
+  input  logic        totals_free,
+  input  logic        hold_eof,
+  output logic        frame_start,
+  output logic [7:0]  frame_tag,
+  output logic        frame_first,
+  output logic        eof_taken
+);
+
+  localparam logic [1:0] SEEK = 2'd0;
+  localparam logic [1:0] STRIPE = 2'd1;
+  localparam logic [1:0] FLUSH = 2'd2;
+  localparam logic [1:0] TURN = 2'd3;
+
+  localparam int SKID_DEPTH = 4;
+  localparam logic [5:0] BLUR_CREDITS = 6'd32;
+
+  // pin registers
+  logic        pin_valid;
+  logic [32:0] pin_pair;
+  logic        data_clk;
+
+  // skid buffer behind the pins: {tlast, eof, eos, first, sof, tag, y, x}
+  logic [32:0] skid [SKID_DEPTH];
+  logic [1:0]  skid_write;
+  logic [1:0]  skid_read;
+  logic [2:0]  skid_count;
+  logic [2:0]  skid_count_next;
+  logic        skid_pop;
+
+  // stripe geometry and state
+  logic [1:0]  state;
+  logic [7:0]  column;
+  logic [1:0]  row;
+  logic [7:0]  last_column;
+  logic [7:0]  blur_last_column;
+  logic [1:0]  flush_row;
+  logic [7:0]  flush_column;
+  logic        dlm_done;
+  logic        pyramid_done;
+
+  // flow control
+  logic [5:0]  blur_credits;
+  logic [5:0]  prev_unpromised;
+
+  // head pair
+  logic [9:0]  head_x;
+  logic [9:0]  head_y;
+  logic [7:0]  head_tag;
+  logic        head_sof;
+  logic        head_first;
+  logic        head_eos;
+  logic        head_eof;
+  logic        head_last;
+  logic        head_valid;
+
+  assign head_valid = skid_count != 3'd0;
+  assign {head_last, head_eof, head_eos, head_first, head_sof, head_tag, head_y, head_x} =
+    skid[skid_read];
+
+  // Sample the pins
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= s_axis_pix_tvalid && s_axis_pix_tready;
+    end
+  end
+
+  // Clock the pair registers only while pairs arrive
+  vqm_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (s_axis_pix_tvalid || pin_valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    pin_pair <= {s_axis_pix_tlast, s_axis_pix_tuser[12:9], s_axis_pix_tuser[7:0], s_axis_pix_tdata[25:16],
+                 s_axis_pix_tdata[9:0]};
+  end
+
+  // Keep room for the pair in the pin register, one taken at this edge and one at the next
+  assign skid_count_next = skid_count + 3'(pin_valid) - 3'(skid_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_axis_pix_tready <= 1'b0;
+      skid_write <= '0;
+      skid_read <= '0;
+      skid_count <= '0;
+    end else begin
+      s_axis_pix_tready <= skid_count_next + 3'(s_axis_pix_tready) < 3'(SKID_DEPTH);
+      skid_count <= skid_count_next;
+      if (pin_valid) begin
+        skid_write <= skid_write + 2'd1;
+      end
+      if (skid_pop) begin
+        skid_read <= skid_read + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (pin_valid) begin
+      skid[skid_write] <= pin_pair;
+    end
+  end
+
+  // Decide what moves this cycle
+  logic pair_blur;
+  logic flush_blur;
+  logic blur_room;
+  logic eof_pair;
+  logic take_pair;
+  logic take_flush;
+  logic discard;
+  logic stripe_end;
+  logic flush_end;
+  logic starts_frame;
+
+  assign pair_blur = row == 2'd2 && column >= 8'd18 && column <= blur_last_column;
+  assign flush_blur = flush_row != 2'd2 && flush_column >= 8'd18 && flush_column <= blur_last_column;
+  assign blur_room = blur_credits != 6'd0 && (frame_first || prev_unpromised != 6'd0);
+  assign eof_pair = head_last && head_eos && head_eof;
+
+  always_comb begin
+    take_pair = 1'b0;
+    take_flush = 1'b0;
+    discard = 1'b0;
+    case (state)
+      SEEK: begin
+        take_pair = head_valid && head_sof && totals_free;
+        discard = head_valid && !head_sof;
+      end
+      STRIPE: begin
+        take_pair = head_valid && (!pair_blur || blur_room) && !(eof_pair && hold_eof);
+      end
+      FLUSH: begin
+        take_flush = !flush_blur || blur_room;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign skid_pop = take_pair || discard;
+  assign stripe_end = take_pair && head_last && head_eos;
+  assign flush_end = take_flush && flush_row == 2'd2 && flush_column[0];
+  assign starts_frame = take_pair && state == SEEK;
+
+  // Step through the stripe
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= SEEK;
+      column <= '0;
+      row <= '0;
+      flush_row <= '0;
+      flush_column <= '0;
+      dlm_done <= 1'b0;
+      pyramid_done <= 1'b0;
+      stripe_ends_frame <= 1'b0;
+    end else begin
+      case (state)
+        SEEK, STRIPE: begin
+          if (take_pair) begin
+            state <= stripe_end ? FLUSH : STRIPE;
+            column <= head_last ? 8'd0 : column + 8'd1;
+            if (head_last && row != 2'd2) begin
+              row <= row + 2'd1;
+            end
+          end
+          if (stripe_end) begin
+            stripe_ends_frame <= head_eof;
+            dlm_done <= 1'b0;
+            pyramid_done <= 1'b0;
+          end
+        end
+        FLUSH: begin
+          if (take_flush) begin
+            if (flush_end) begin
+              state <= TURN;
+            end
+            if (flush_column == last_column) begin
+              flush_row <= flush_row + 2'd1;
+              flush_column <= '0;
+            end else begin
+              flush_column <= flush_column + 8'd1;
+            end
+          end
+        end
+        default: begin
+          if (dlm_done && pyramid_done) begin
+            state <= stripe_ends_frame ? SEEK : STRIPE;
+            column <= '0;
+            row <= '0;
+            flush_row <= '0;
+            flush_column <= '0;
+            stripe_ends_frame <= 1'b0;
+          end
+        end
+      endcase
+      if (dlm_flush_done && state != SEEK && state != STRIPE) begin
+        dlm_done <= 1'b1;
+      end
+      if (stripe_done && state != SEEK && state != STRIPE) begin
+        pyramid_done <= 1'b1;
+      end
+    end
+  end
+
+  // Measure the stripe on its first row
+  always_ff @(posedge clk) begin
+    if (take_pair && head_last && row == 2'd0) begin
+      last_column <= column;
+      blur_last_column <= column - 8'd14;
+    end
+  end
+
+  // Count blurred-luma credits and unpromised previous-luma samples
+  logic promise;
+
+  assign promise = ((take_pair && pair_blur) || (take_flush && flush_blur)) && !frame_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blur_credits <= BLUR_CREDITS;
+      prev_unpromised <= '0;
+    end else begin
+      blur_credits <= blur_credits + 6'(blur_credit) - 6'((take_pair && pair_blur) || (take_flush && flush_blur));
+      prev_unpromised <= prev_unpromised + 6'(prev_arrived) - 6'(promise);
+    end
+  end
+
+  // Send beats to lane 0 and pairs to detail loss
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_valid <= 1'b0;
+      px_valid <= 1'b0;
+      interior_taken <= 1'b0;
+      frame_start <= 1'b0;
+      eof_taken <= 1'b0;
+    end else begin
+      lane_valid <= take_pair || take_flush;
+      px_valid <= take_pair;
+      interior_taken <= take_pair && !frame_first && column >= 8'd32;
+      frame_start <= starts_frame;
+      eof_taken <= stripe_end && head_eof;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_x <= head_x;
+    lane_y <= head_y;
+    lane_column <= take_flush ? flush_column : column;
+    lane_first_row <= row == 2'd0 && !take_flush;
+    lane_flush <= take_flush;
+    px_x <= head_x;
+    px_y <= head_y;
+    px_col <= column;
+    px_first_row <= row == 2'd0;
+    px_last_col <= head_last;
+    px_eos <= head_last && head_eos;
+    px_eof <= head_last && head_eos && head_eof;
+  end
+
+  // Open a frame on its sof pair
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_first <= 1'b1;
+      frame_tag <= '0;
+    end else if (starts_frame) begin
+      frame_first <= head_first;
+      frame_tag <= head_tag;
+    end
+  end
+
+endmodule

@@ -1,0 +1,316 @@
+// Frame totals
+
+module vqm_totals
+  import vqm_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset,
+
+  // frame start from the pixel input
+  input  logic                  frame_start,
+  input  logic [7:0]            frame_tag,
+  output logic                  totals_free,
+
+  // fidelity terms, scale 0 from lane 0 and scales 1 to 3 from lane 1
+  input  logic                  lane0_vif_valid,
+  input  logic [TERM_BITS-1:0]  lane0_vif_num,
+  input  logic [TERM_BITS-1:0]  lane0_vif_den,
+  input  logic                  lane1_vif_valid,
+  input  logic [1:0]            lane1_vif_scale,
+  input  logic [TERM_BITS-1:0]  lane1_vif_num,
+  input  logic [TERM_BITS-1:0]  lane1_vif_den,
+
+  // detail-loss and motion terms
+  input  logic                  dlm_valid,
+  input  logic [15:0]           dlm_num,
+  input  logic [15:0]           dlm_den,
+  input  logic                  motion_valid,
+  input  logic [15:0]           motion_diff,
+
+  // last terms of the frame
+  input  logic [3:0]            settle_vif,
+  input  logic                  settle_dlm,
+  input  logic                  settle_motion,
+
+  // fusion side
+  input  logic                  fusion_idle,
+  output logic [FEATURES-1:0]   total_ready,
+  output logic                  total_moved,
+  input  logic                  total_take,
+  input  logic [2:0]            total_feature,
+  output logic [TOTAL_BITS-1:0] total_num,
+  output logic [TOTAL_BITS-1:0] total_den,
+  output logic [7:0]            total_tag,
+
+  // register bus
+  input  logic                  rb_valid,
+  input  logic [12:2]           rb_addr,
+  output logic                  rb_done,
+  output logic [31:0]           rb_rdata
+);
+
+  // registered inputs
+  logic                                lane0_valid;
+  logic [TERM_BITS-1:0]                lane0_num;
+  logic [TERM_BITS-1:0]                lane0_den;
+  logic                                lane1_valid;
+  logic [1:0]                          lane1_scale;
+  logic [TERM_BITS-1:0]                lane1_num;
+  logic [TERM_BITS-1:0]                lane1_den;
+  logic                                dlm_term_valid;
+  logic [15:0]                         dlm_term_num;
+  logic [15:0]                         dlm_term_den;
+  logic                                motion_term_valid;
+  logic [15:0]                         motion_term_diff;
+  logic [FEATURES-1:0]                 settle;
+  logic                                start;
+  logic [7:0]                          tag;
+
+  // accumulating side
+  logic [FEATURES-1:0]                 term_valid;
+  logic [FEATURES-1:0]                 adder;
+  logic [3:1]                          lane1_due;
+  logic [TERM_BITS-1:0]                term_num [FEATURES];
+  logic [TERM_BITS-1:0]                term_den [FEATURES];
+  logic [TOTAL_BITS-1:0]               base_num [FEATURES];
+  logic [TOTAL_BITS-1:0]               base_den [FEATURES];
+  logic [TOTAL_BITS-1:0]               sum_num [FEATURES];
+  logic [TOTAL_BITS-1:0]               sum_den [FEATURES];
+  logic [TOTAL_BITS-1:0]               acc_num [FEATURES];
+  logic [TOTAL_BITS-1:0]               acc_den [FEATURES];
+  logic [FEATURES-1:0]                 open;
+  logic [FEATURES-1:0]                 waiting;
+  logic                                moving;
+  logic [FEATURES-1:0]                 move;
+
+  // fusion side
+  logic [TOTAL_BITS-1:0]               settled_num [FEATURES];
+  logic [TOTAL_BITS-1:0]               settled_den [FEATURES];
+  logic [FEATURES-1:0]                 settled_valid;
+  logic [TOTAL_BITS-1:0]               read_num;
+  logic [TOTAL_BITS-1:0]               read_den;
+
+  // Register the terms at the unit's edge
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane0_valid <= 1'b0;
+      lane1_valid <= 1'b0;
+      dlm_term_valid <= 1'b0;
+      motion_term_valid <= 1'b0;
+      settle <= '0;
+      start <= 1'b0;
+    end else begin
+      lane0_valid <= lane0_vif_valid;
+      lane1_valid <= lane1_vif_valid;
+      dlm_term_valid <= dlm_valid;
+      motion_term_valid <= motion_valid;
+      settle <= {settle_motion, settle_dlm, settle_vif};
+      start <= frame_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane0_vif_valid) begin
+      lane0_num <= lane0_vif_num;
+      lane0_den <= lane0_vif_den;
+    end
+    if (lane1_vif_valid) begin
+      lane1_scale <= lane1_vif_scale;
+      lane1_num <= lane1_vif_num;
+      lane1_den <= lane1_vif_den;
+    end
+    if (dlm_valid) begin
+      dlm_term_num <= dlm_num;
+      dlm_term_den <= dlm_den;
+    end
+    if (motion_valid) begin
+      motion_term_diff <= motion_diff;
+    end
+    if (frame_start) begin
+      tag <= frame_tag;
+    end
+  end
+
+  // Route each term to its feature
+  always_comb begin
+    term_valid[0] = lane0_valid;
+    for (int s = 1; s < 4; s++) begin
+      term_valid[s] = lane1_valid && lane1_scale == 2'(s);
+    end
+    term_valid[FEATURE_DLM] = dlm_term_valid;
+    term_valid[FEATURE_MOTION] = motion_term_valid;
+
+    term_num[0] = lane0_num;
+    term_den[0] = lane0_den;
+    for (int s = 1; s < 4; s++) begin
+      term_num[s] = lane1_num;
+      term_den[s] = lane1_den;
+    end
+    term_num[FEATURE_DLM] = TERM_BITS'(dlm_term_num);
+    term_den[FEATURE_DLM] = TERM_BITS'(dlm_term_den);
+    term_num[FEATURE_MOTION] = TERM_BITS'(motion_term_diff);
+    term_den[FEATURE_MOTION] = TERM_BITS'(1);
+  end
+
+  // Share one adder among scales 1 to 3. It serves lane 1's term, or else the lowest of those scales that is due
+  // to move, so a scale that settles beside another scale's term moves a cycle or two later.
+  assign lane1_due = (settle[3:1] | waiting[3:1]) & open[3:1];
+
+  always_comb begin
+    adder = '0;
+    adder[0] = 1'b1;
+    adder[FEATURE_DLM] = 1'b1;
+    adder[FEATURE_MOTION] = 1'b1;
+    if (lane1_valid) begin
+      adder[3:1] = term_valid[3:1];
+    end else if (lane1_due[1]) begin
+      adder[1] = 1'b1;
+    end else if (lane1_due[2]) begin
+      adder[2] = 1'b1;
+    end else begin
+      adder[3] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < FEATURES; i++) begin
+      base_num[i] = acc_num[i];
+      base_den[i] = acc_den[i];
+    end
+    base_num[1] = '0;
+    base_den[1] = '0;
+    for (int s = 1; s < 4; s++) begin
+      if (adder[s]) begin
+        base_num[1] |= acc_num[s];
+        base_den[1] |= acc_den[s];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < FEATURES; i++) begin : g_adder
+    if (i == 0 || i >= FEATURE_DLM) begin : g_own
+      assign sum_num[i] = base_num[i] + (term_valid[i] ? TOTAL_BITS'(term_num[i]) : '0);
+      assign sum_den[i] = base_den[i] + (term_valid[i] ? TOTAL_BITS'(term_den[i]) : '0);
+    end else if (i == 1) begin : g_shared
+      assign sum_num[i] = base_num[i] + (lane1_valid ? TOTAL_BITS'(lane1_num) : '0);
+      assign sum_den[i] = base_den[i] + (lane1_valid ? TOTAL_BITS'(lane1_den) : '0);
+    end else begin : g_alias
+      assign sum_num[i] = sum_num[1];
+      assign sum_den[i] = sum_den[1];
+    end
+  end
+
+  // Move a settled total to the fusion side at once, unless the fusion side still holds an earlier frame. It then
+  // waits on this side, where no term can reach it because the next frame cannot start.
+  for (genvar i = 0; i < FEATURES; i++) begin : g_move
+    assign move[i] = open[i] && (settle[i] || waiting[i]) && (fusion_idle || moving) && adder[i];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open <= '0;
+      waiting <= '0;
+      moving <= 1'b0;
+    end else if (start) begin
+      open <= '1;
+      waiting <= '0;
+      moving <= 1'b0;
+    end else begin
+      open <= open & ~move;
+      waiting <= (waiting | settle) & open & ~move;
+      moving <= moving || move != '0;
+    end
+  end
+
+  assign totals_free = open == '0;
+
+  // Accumulate the terms, and clear a total as it moves
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FEATURES; i++) begin
+      if (start || move[i]) begin
+        acc_num[i] <= '0;
+        acc_den[i] <= '0;
+      end else if (term_valid[i]) begin
+        acc_num[i] <= sum_num[i];
+        acc_den[i] <= sum_den[i];
+      end
+    end
+  end
+
+  // Take a moved total, with the last term if it came in the same cycle
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FEATURES; i++) begin
+      if (move[i]) begin
+        settled_num[i] <= sum_num[i];
+        settled_den[i] <= sum_den[i];
+      end
+    end
+  end
+
+  // Read zero for a total that has not settled since reset
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settled_valid <= '0;
+    end else begin
+      settled_valid <= settled_valid | move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      total_ready <= '0;
+      total_moved <= 1'b0;
+    end else begin
+      total_moved <= move != '0;
+      for (int i = 0; i < FEATURES; i++) begin
+        total_ready[i] <= move[i] || (total_ready[i] && !(total_take && total_feature == 3'(i)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move != '0) begin
+      total_tag <= tag;
+    end
+  end
+
+  // Hand one total to the formation pipeline
+  always_ff @(posedge clk) begin
+    if (total_take) begin
+      total_num <= settled_num[total_feature];
+      total_den <= settled_den[total_feature];
+    end
+  end
+
+  // Read back TOTAL[i]
+  always_comb begin
+    read_num = '0;
+    read_den = '0;
+    for (int i = 0; i < FEATURES; i++) begin
+      if (rb_addr[6:4] == 3'(i) && settled_valid[i]) begin
+        read_num |= settled_num[i];
+        read_den |= settled_den[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rb_done <= 1'b0;
+    end else begin
+      rb_done <= rb_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rb_valid) begin
+      case (rb_addr[3:2])
+        2'd0: rb_rdata <= read_num[31:0];
+        2'd1: rb_rdata <= 32'(read_num[TOTAL_BITS-1:32]);
+        2'd2: rb_rdata <= read_den[31:0];
+        default: rb_rdata <= 32'(read_den[TOTAL_BITS-1:32]);
+      endcase
+    end
+  end
+
+endmodule
