@@ -19,7 +19,7 @@ module vqm_divider (
   logic [23:0] divisor_triple [STAGES+1];
   logic [9:0]  dividend_low [STAGES+1];
   logic [19:0] digits [STAGES+1];
-  logic        saturate [STAGES+1];
+  logic        saturate [STAGES];
 
   // Prepare the operands. The quotient saturates when numerator >= denominator * 2^9; otherwise the top 13 bits
   // of the shifted numerator are below the divisor and start the remainder.
@@ -68,12 +68,22 @@ module vqm_divider (
       dividend_low[k+1] <= {dividend_low[k][7:0], 2'd0};
       divisor[k+1] <= divisor[k];
       divisor_triple[k+1] <= divisor_triple[k];
-      digits[k+1] <= {digits[k][17:0], digit};
-      saturate[k+1] <= saturate[k];
+    end
+
+    // Saturate in the last stage, so that the quotient leaves from a register
+    if (k < STAGES - 1) begin : g_inner
+      always_ff @(posedge clk) begin
+        digits[k+1] <= {digits[k][17:0], digit};
+        saturate[k+1] <= saturate[k];
+      end
+    end else begin : g_last
+      always_ff @(posedge clk) begin
+        digits[k+1] <= saturate[k] ? 20'hFFFFF : {digits[k][17:0], digit};
+      end
     end
   end
 
-  assign quotient = saturate[STAGES] ? 20'hFFFFF : digits[STAGES];
+  assign quotient = digits[STAGES];
   assign quotient_denominator = divisor[STAGES];
 
 endmodule

@@ -80,6 +80,8 @@ module vqm_pix_in (
   logic [7:0]  flush_column;
   logic        dlm_done;
   logic        pyramid_done;
+  logic        stopped;
+  logic        stopped_next;
 
   // flow control
   logic [5:0]  blur_credits;
@@ -128,11 +130,13 @@ module vqm_pix_in (
   always_ff @(posedge clk) begin
     if (rst) begin
       s_axis_pix_tready <= 1'b0;
+      stopped <= 1'b0;
       skid_write <= '0;
       skid_read <= '0;
       skid_count <= '0;
     end else begin
-      s_axis_pix_tready <= skid_count_next + 3'(s_axis_pix_tready) < 3'(SKID_DEPTH);
+      s_axis_pix_tready <= !stopped_next && skid_count_next + 3'(s_axis_pix_tready) < 3'(SKID_DEPTH);
+      stopped <= stopped_next;
       skid_count <= skid_count_next;
       if (pin_valid) begin
         skid_write <= skid_write + 2'd1;
@@ -191,6 +195,17 @@ module vqm_pix_in (
   assign flush_end = take_flush && flush_row == 2'd2 && flush_column[0];
   assign starts_frame = take_pair && state == SEEK;
 
+  // Stop taking pairs from the edge that takes a stripe's last pair until its turnaround ends. The pins are decoded
+  // here, ahead of their register, so that no pair of the next stripe slips into the skid buffer.
+  logic turnaround_done;
+  logic eos_taken;
+  logic eos_dropped;
+
+  assign turnaround_done = state == TURN && dlm_done && pyramid_done;
+  assign eos_taken = s_axis_pix_tvalid && s_axis_pix_tready && s_axis_pix_tlast && s_axis_pix_tuser[11];
+  assign eos_dropped = discard && head_last && head_eos;
+  assign stopped_next = eos_taken || (stopped && !turnaround_done && !eos_dropped);
+
   // Step through the stripe
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -232,7 +247,7 @@ module vqm_pix_in (
           end
         end
         default: begin
-          if (dlm_done && pyramid_done) begin
+          if (turnaround_done) begin
             state <= stripe_ends_frame ? SEEK : STRIPE;
             column <= '0;
             row <= '0;

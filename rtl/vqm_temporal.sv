@@ -71,7 +71,8 @@ module vqm_temporal (
 
   // Take a sample only for an interior pair already received, and only with room for it. A transfer may be in
   // the pin register and another at this edge, so both are counted against the quota and the FIFO.
-  assign quota_next = frame_start ? 12'd0 : quota + 12'(interior_taken && quota != 12'hFFF) - 12'(pin_valid && quota != '0);
+  assign quota_next = frame_start ? 12'd0
+                      : quota + 12'(interior_taken && quota != 12'hFFF) - 12'(pin_valid && quota != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
