@@ -31,6 +31,7 @@ module murau_vqm_tb;
   // interface limits
   localparam real RST_N_MIN_NS = 8.0;
   localparam real CORE_RESET_SEEN_NS = 6.0;
+  localparam int RELEASE_EDGES = 4;
   localparam int HRESETN_MIN_CYCLES = 2;
   localparam int SCORE_LATENCY_MAX = 1550;
   localparam int TURNAROUND_MAX = 2048;
@@ -189,6 +190,7 @@ module murau_vqm_tb;
   // core-side bookkeeping
   int core_cycle;
   int reset_edges;
+  int release_edges;
   bit judging;
   int last_activity_cycle;
   realtime rst_n_fall_time;
@@ -504,6 +506,7 @@ module murau_vqm_tb;
     reporter_ready = 0;
     core_cycle = 0;
     reset_edges = 0;
+    release_edges = 100;
     judging = 0;
     last_activity_cycle = 0;
     rst_n_fall_time = 0;
@@ -661,6 +664,7 @@ module murau_vqm_tb;
       @(posedge clk);
       core_cycle++;
       reset_edges = rst_n ? 0 : reset_edges + 1;
+      release_edges = !rst_n ? 0 : release_edges < 100 ? release_edges + 1 : release_edges;
       #(DRIVE_NS * 1ns);
       drive_core();
       #((period_ns - DRIVE_NS - SAMPLE_NS) * 1ns);
@@ -834,6 +838,15 @@ module murau_vqm_tb;
       if (s_axis_pix_tready || s_axis_prev_tready || m_axis_blur_tvalid || m_score_valid)
         report_error($sformatf("rst_n low for %0d edges but pix_tready %b prev_tready %b blur_tvalid %b score_valid %b",
                                reset_edges, s_axis_pix_tready, s_axis_prev_tready, m_axis_blur_tvalid, m_score_valid));
+    end
+
+    // the two synchronizer flops, the reset register and the units' own registers keep every handshake low
+    // through the third clk edge after rst_n rises
+    if (judging && rst_n && release_edges > 0 && release_edges < RELEASE_EDGES) begin
+      if (s_axis_pix_tready || s_axis_prev_tready || m_axis_blur_tvalid || m_score_valid)
+        report_error($sformatf("handshake high %0d clk edges after rst_n rose, expected low before edge %0d: pix_tready %b prev_tready %b blur_tvalid %b score_valid %b",
+                               release_edges, RELEASE_EDGES, s_axis_pix_tready, s_axis_prev_tready, m_axis_blur_tvalid,
+                               m_score_valid));
     end
     if (!judging) return;
 
@@ -1957,8 +1970,21 @@ module murau_vqm_tb;
       progress($sformatf("both resets, hresetn %0d ns after rst_n", offset));
     end
 
-    // the small case
+    // the small case, whose first sof pair waits at the pins as rst_n ends, with its eof pair held until the
+    // registers are loaded again
     load_model();
+    phase = "sof at the end of a core reset";
+    @(posedge clk);
+    #(DRIVE_NS * 1ns);
+    rst_n = 0;
+    rst_n_fall_time = $realtime;
+    @(posedge clk);
+    restart_streams(0, 1);
+    pix_stop = frame_eof_pair[0];
+    #((rst_n_fall_time / 1ns + RST_N_MIN_NS - now_ns()) * 1ns);
+    rst_n = 1;
+    rst_n_rise_time = $realtime;
+    reload_config();
     run_frames(frame_count - 1, 1);
     finish_streams();
   endtask
@@ -2139,11 +2165,58 @@ module murau_vqm_tb;
     reg_check(ADDR_LAST_TAG, 32'(frame_tag[frame_count - 1]), "LAST_TAG at the end");
   endtask
 
+  function automatic int exp2_mantissa(int index);
+    return $rtoi($floor(4096.0 * $pow(2.0, index / 256.0) + 0.5));
+  endfunction
+
+  // Score the case with a model whose kernel the bench knows. OFFSET = 32767 holds every feature at 32767 whatever
+  // the totals, and both vectors lie at one distance from it, where the kernel is an odd table value. Their alphas
+  // are 128 and 255 * 128, so each product has bit 7 set and the bits below it clear, and the score is BIAS plus
+  // the kernel exactly.
+  task automatic check_known_kernel();
+    int delta;
+    int distance;
+    int kernel;
+    logic [31:0] bias;
+    logic [15:0] centre;
+    phase = "known kernel";
+
+    // find the shortest distance with dd from 4097 to 6144 (E(-dd, 15) is a table value) and an odd kernel
+    kernel = 0;
+    for (delta = 5794; delta < 7095 && kernel % 2 == 0; delta++) begin
+      distance = (delta * delta) >> 13;
+      kernel = exp2_mantissa(((-distance) & 2047) >> 3);
+    end
+    delta--;
+    bias = 32'h0001_0000 + (random_word() & 32'hFFFF);
+    centre = 16'(32767 - delta);
+    progress($sformatf("two vectors at dd %0d, kernel %0d, BIAS %h", distance, kernel, bias));
+
+    window_open();
+    for (int i = 0; i < 6; i++) begin
+      reg_write(ADDR_SCALE + 13'(4 * i), 32'h0);
+      reg_write(ADDR_OFFSET + 13'(4 * i), 32'h7FFF);
+    end
+    reg_write(ADDR_NUM_VECTORS, 32'd2);
+    reg_write(ADDR_BIAS, bias);
+    write_vector(0, {32'd128, {5{16'h7FFF}}, centre});
+    write_vector(1, {32'd32640, {5{16'h7FFF}}, centre});
+    window_close();
+    for (int f = 0; f < frame_count; f++) begin
+      score_override_valid[f] = 1;
+      score_override[f] = bias + 32'(kernel);
+    end
+    rewind_case();
+    run_frames(frame_count - 1, 1);
+    finish_streams();
+  endtask
+
   task automatic test_regs();
     initial_reset(0);
     check_register_map();
     load_model();
     check_window_in_traffic();
+    check_known_kernel();
   endtask
 
   task automatic test_pause();
@@ -2160,6 +2233,15 @@ module murau_vqm_tb;
     initial_reset(0);
     load_model();
     phase = "edge case";
+    run_frames(frame_count - 1, 1);
+    finish_streams();
+
+    // the contrast case, whose gains of 4 to 6 reach every quotient digit of the lanes' dividers
+    rewind_case();
+    case_name = "contrast";
+    load_case();
+    load_model();
+    phase = "contrast case";
     run_frames(frame_count - 1, 1);
     finish_streams();
   endtask
