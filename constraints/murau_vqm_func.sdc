@@ -1,0 +1,4 @@
+# Murau-VQM top level, functional mode
+
+# Hold scan_en low, since the functional mode never shifts
+set_case_analysis 0 [get_ports scan_en]

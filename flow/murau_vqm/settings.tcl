@@ -1,0 +1,68 @@
+# Murau-VQM top-level settings
+
+# Views
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set hardened_blocks {vqm_lane}
+
+# Outline
+# The core is sized so that the cells of both levels and all macros fill 52% of it, 1.6 times as wide as high.
+set utilization 0.52
+set aspect_ratio 1.6
+set cell_growth 1.15
+set core_margin 1.08
+set channel_min 14.04
+
+# Bands, west to east: the lanes stand in the middle band, so the west band takes this share of what they leave
+set west_share 0.6
+
+# Detail-loss macros in two columns, back to back, flush with the north core edge
+# Each column is its orientation and its macros from north to south. R0 faces the pins west, MY east.
+set dlm_offset 14.04
+set dlm_columns {
+  R0 {u_dlm/u_haar_row0/u_macro u_dlm/u_haar_row1/u_macro}
+  MY {u_dlm/u_band_row0/u_macro u_dlm/u_band_row1/u_macro u_dlm/u_band_row2/u_macro}
+}
+
+# Model macro in the east band, flush with the north core edge, facing the fusion logic to its east
+set model_macro u_fusion/u_model/u_macro
+set model_offset 16.2
+set model_orientation MY
+set macro_halo 2.0
+
+# Pins
+set pin_sides {
+  west {clk s_axis_pix_* s_axis_prev_*}
+  east {m_axis_blur_* m_score_*}
+  south {rst_n scan_* hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hrdata* hresp}
+}
+set clock_pin_offset 3.0
+set pin_layers {M4 M5}
+
+# Placement
+set place_density 0.60
+set max_fanout 24
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# Scan
+# Each chain takes the AHB flops first, then the core flops, then both lanes' segments. A lockup latch joins
+# the two clock trees.
+set scan_chains 8
+set scan_domains {ahb_clk core_clk}
+set scan_tail_excluded {*first_stage*}
+set enable_tree {
+  10.8 BUFx4f_ASAP7_75t_L
+  43.2 BUFx12f_ASAP7_75t_L
+}
+
+# Power grid
+# M8 and M9 carry power only, over the whole die, and M8 joins the lanes' M7 supply pins.
+set supply_pin_layers {M9}
+set m5_pitch 5.4
+set m6_pitch 5.4
+set m7_pitch 10.8
+set m8_pitch 20.0
+set m9_pitch 20.0

@@ -1,0 +1,59 @@
+# Statistics lane settings
+
+# Views
+set macro_masters {fakeram_256x128}
+set hardened_blocks {}
+
+# Outline
+# The core is exactly as high as the line-buffer macros (312 rows), so they lie flush with both long edges.
+set core_rows 312
+set core_margin 0.54
+set cell_growth 1.30
+set core_density 0.62
+
+# Line-buffer macros, west to east
+# Each entry is the gap before the macro (um) and its orientation. R0 faces the pins west, MY east, so the
+# pairs stand back to back with a pin channel between them.
+set macro_columns {
+  16.2 R0
+  0.0  MY
+  16.2 R0
+  0.0  MY
+  16.2 R0
+}
+set macro_halo 2.0
+
+# Pins
+set pin_sides {
+  west {clk rst in_* mu_* scan_*}
+  east {vif_*}
+}
+set clock_pin_offset 3.0
+set pin_layers {M4 M5}
+
+# Placement
+set place_density 0.68
+set max_fanout 24
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# Scan
+set scan_chains 8
+set scan_domains {core_clk}
+set scan_tail_excluded {}
+
+# Levels of the scan_en tree, from the loads up: grid pitch (um) and buffer
+set enable_tree {
+  10.8 BUFx4f_ASAP7_75t_L
+  43.2 BUFx12f_ASAP7_75t_L
+}
+
+# Power grid
+# The supply pins are on the top strap layer, where the top level joins them from M8.
+set supply_pin_layers {M7}
+set m5_pitch 5.4
+set m6_pitch 5.4
+set m7_pitch 10.8

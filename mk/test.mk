@@ -1,0 +1,37 @@
+# Murau-VQM tests
+
+# Continuous integration runs 'make test', four groups side by side
+SIGNOFF_JOBS ?= 5
+SIGNOFF_FUNCTION = lock,design,bench,mutants
+
+.PHONY: test test-model test-function-top test-function-lane test-flow-lane test-flow-top
+
+test: test-model
+	$(MAKE) -j 4 THREADS=4 test-function-top test-function-lane test-flow-lane test-flow-top
+	@echo "test: all groups passed"
+
+test-model:
+	@echo "test: reference model self-test"
+	python3 -B -m unittest discover -s tests/model -t . -v
+
+# Design, testbench and mutants of each level
+test-function-top:
+	@echo "test: function of murau_vqm"
+	signoff run signoff/murau_vqm.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_murau_vqm
+
+test-function-lane:
+	@echo "test: function of vqm_lane"
+	signoff run signoff/vqm_lane.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_vqm_lane
+
+# The lane from a clean build through placement, its floorplan checks and its constraints and taps
+test-flow-lane:
+	@echo "test: flow of vqm_lane"
+	$(MAKE) ci-lane
+	$(MAKE) check-floorplan-test
+	signoff run signoff/vqm_lane.toml --early $(BUILD)/vqm_lane/6_scan_chains.odb --out build/signoff/ci_vqm_lane_early
+
+# The top's synthesis and its constraints on the synthesized netlist
+test-flow-top:
+	@echo "test: synthesis of murau_vqm"
+	$(MAKE) top-synth
+	signoff run signoff/murau_vqm.toml --early $(BUILD)/murau_vqm/1_synth.v --out build/signoff/ci_murau_vqm_early
