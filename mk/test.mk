@@ -8,7 +8,7 @@ SIGNOFF_FUNCTION = lock,design,bench,mutants
 
 test: test-model
 	$(MAKE) -j 4 THREADS=4 test-function-top test-function-lane test-flow-lane test-flow-top
-	@echo "test: all groups passed"
+	@echo "test: 5 passed, 0 failed"
 
 test-model:
 	@echo "test: reference model self-test"

@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run of the flow or of a sign-off check that decided something. Slack is setup at the slow corner
+(SS, 0.63 V, 100 C) with ideal clocks, 30 ps of uncertainty and 5% derates, hold at the fast corner, both from the
+flow's own reports. Area counts standard cells only. The records beside this file give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 11 9 9 9 11 11
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - ``synthesis-1`` lane
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 31,572
+     - 4,105
+   * - ``synthesis-1`` top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 33,939
+     - 4,647
+   * - ``lane-place-1``
+     - detailed placement
+     - -824
+     - -1,813
+     - -13
+     - 0
+     - not routed
+     - 39,965
+     - 5,422
+   * - ``lane-place-5``
+     - detailed placement
+     - -27
+     - -0.24
+     - -14
+     - 0
+     - not routed
+     - 32,116
+     - 4,638
+   * - ``top-place-1``
+     - detailed placement
+     - -225
+     - -360
+     - -15
+     - 0
+     - not routed
+     - 35,855
+     - 5,320
+
+Records:
+
+- ``synthesis-1.rst``: first cell counts, and why ``LANES`` stays 2
+- ``placement-1.rst``: the lane and the top through placement
+- ``mutants-1.rst``: the top's mutants and the testbench checks that they called for
