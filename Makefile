@@ -1,8 +1,6 @@
 # Murau-VQM build
 
 ROOT := $(abspath .)
-
-.DELETE_ON_ERROR:
 BUILD := build/flow
 THREADS ?= 8
 ifeq ($(FLOW_HOME),)
@@ -22,9 +20,12 @@ RTL_FILES := $(ROOT)/rtl/vqm_pkg.sv $(filter-out $(ROOT)/rtl/vqm_pkg.sv,$(sort $
 # command line: DFFHQx4 is added because it has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-test help lane-synth lane-floorplan lane-pdn lane-scan lane-global-place lane-scan-chains lane-repair lane-place \
-	lane-abstract ci-lane top-synth top-floorplan top-pdn top-scan top-global-place top-scan-chains top-repair \
-	top-place clean-lane clean-top
+# A stage that fails leaves no database behind
+.DELETE_ON_ERROR:
+
+.PHONY: help clean-lane clean-top ci-lane check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-test
+.PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-global-place lane-scan-chains lane-repair lane-place
+.PHONY: lane-abstract top-synth top-floorplan top-pdn top-scan top-global-place top-scan-chains top-repair top-place
 
 help:
 	@echo "lane-synth lane-floorplan lane-pdn lane-scan lane-global-place lane-scan-chains lane-repair lane-place lane-abstract"
@@ -48,7 +49,10 @@ STAGE = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) openroad -no_init -exit -threads $(TH
 $(BUILD)/%/logs:
 	mkdir -p $@
 
-$(BUILD)/vqm_lane/2_floorplan.odb: $(BUILD)/vqm_lane/1_synth.v flow/vqm_lane/floorplan.tcl flow/vqm_lane/settings.tcl flow/load.tcl | $(BUILD)/vqm_lane/logs
+FLOORPLAN_INPUTS = $(BUILD)/$(1)/1_synth.v flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl flow/load.tcl \
+	constraints/$(1).sdc constraints/$(1)_flow.sdc
+
+$(BUILD)/vqm_lane/2_floorplan.odb: $(call FLOORPLAN_INPUTS,vqm_lane) | $(BUILD)/vqm_lane/logs
 	$(call STAGE,vqm_lane,flow/vqm_lane/floorplan.tcl)
 
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/pdn.tcl
@@ -98,7 +102,7 @@ ci-lane:
 clean-lane:
 	rm -rf $(BUILD)/vqm_lane
 
-# Floorplan and scan targets of the placed lane
+# Floorplan and scan targets of the placed levels
 CHECK = LEVEL=$(1) DATABASE=$(2) openroad -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan-lane: $(BUILD)/vqm_lane/8_detail_place.odb
@@ -124,8 +128,8 @@ check-floorplan-test: $(BUILD)/vqm_lane/8_detail_place.odb
 	@echo "check-floorplan-test passed"
 
 # Top level, which places the lane from its placed abstract
-$(BUILD)/murau_vqm/2_floorplan.odb: $(BUILD)/murau_vqm/1_synth.v flow/murau_vqm/floorplan.tcl flow/murau_vqm/settings.tcl \
-  flow/load.tcl $(LANE_VIEWS) $(BUILD)/vqm_lane/vqm_lane.lef | $(BUILD)/murau_vqm/logs
+$(BUILD)/murau_vqm/2_floorplan.odb: $(call FLOORPLAN_INPUTS,murau_vqm) $(LANE_VIEWS) $(BUILD)/vqm_lane/vqm_lane.lef \
+	$(BUILD)/vqm_lane/8_detail_place.odb | $(BUILD)/murau_vqm/logs
 	$(call STAGE,murau_vqm,flow/murau_vqm/floorplan.tcl)
 
 top-synth: $(BUILD)/murau_vqm/1_synth.v

@@ -50,7 +50,7 @@ proc load_stage {database {corners {slow fast}}} {
   source $::platform/setRC.tcl
 }
 
-# Read the flow SDC, and stop on any constraint that matches nothing
+# Read the flow SDC and the flow's own additions, and stop on any constraint that matches nothing
 # With -no_driver, the SDC is read without set_driving_cell, which write_timing_model would count into every arc.
 proc read_constraints {args} {
   global level build
@@ -67,6 +67,7 @@ proc read_constraints {args} {
   }
   utl::teeStringBegin
   read_sdc $file
+  read_sdc constraints/${level}_flow.sdc
   set messages [utl::teeStringEnd]
   set unmatched [regexp -all -line -inline {^\[WARNING STA-\d+\].*(not found|no valid objects).*$} $messages]
   if {[llength $unmatched]} {

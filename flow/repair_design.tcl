@@ -12,7 +12,7 @@ buffer_ports -inputs -outputs
 
 # Repair slew, capacitance, fanout and long wires, then split the tie cells' fanout
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_tie_fanout -separation 2.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2.0 TIEHIx1_ASAP7_75t_L/H
 

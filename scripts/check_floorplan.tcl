@@ -1,8 +1,6 @@
 # Floorplan and scan targets
 
-# The targets below are the plan's, and the flow's settings and the placed database are held to them.
-# Run in openroad with LEVEL, DATABASE and optionally SETTINGS and LANE_DATABASE in the environment.
-
+# Read the level's placed database and the flow's settings, or the settings file named in SETTINGS
 set level $::env(LEVEL)
 set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/$level/settings.tcl"}]
 puts "Checking $::env(DATABASE) with $settings"
@@ -28,7 +26,7 @@ proc um {value} {
   expr {$value / double($::dbu)}
 }
 
-# Targets: pin edges by port pattern, and the edges of the clock pin's corner
+# Set the targets: pin edges by port pattern, the clock pin's corner and the macro orientations
 set targets {
   vqm_lane {
     sides {west {clk rst in_* mu_* scan_*} east {vif_*}}
@@ -64,12 +62,12 @@ set mismatched {}
 dict for {side patterns} [dict get $target sides] {
   foreach pattern $patterns {
     if {![dict exists $settings_sides $pattern] || [dict get $settings_sides $pattern] ne $side} {
-      lappend mismatched "$pattern (plan $side)"
+      lappend mismatched "$pattern (target $side)"
     }
   }
 }
 result [expr {[llength $mismatched] == 0}] "settings pin sides" \
-  [expr {[llength $mismatched] ? "differ for [join $mismatched {, }]" : "as planned"}]
+  [expr {[llength $mismatched] ? "differ for [join $mismatched {, }]" : "as targeted"}]
 
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
@@ -81,7 +79,7 @@ foreach layer [concat $signal_layers $clock_layers] {
   }
 }
 result $layers_ok "settings routing layers" "signals [join $signal_layers -], clock [join $clock_layers -], at most $top_signal_layer"
-result [expr {$scan_chains == $scan_chain_target}] "settings scan chains" "$scan_chains, plan $scan_chain_target"
+result [expr {$scan_chains == $scan_chain_target}] "settings scan chains" "$scan_chains, target $scan_chain_target"
 
 # Check that every pin lies on its planned edge, and no pin or signal wire above the top signal layer
 set die [$block getDieArea]
@@ -242,7 +240,7 @@ proc reach {net} {
       if {$pin eq "SI" && [string match SDFH* [$master getName]]} {
         set next [list $inst QN 1]
       } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> segment]} {
-        set next [list $inst "scan_out\[$segment\]" [dict get $::segments $segment]]
+        set next [list $inst "scan_out\[$segment\]" [lindex $::segments $segment]]
       } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|DLL)} [$master getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -358,7 +356,7 @@ if {[llength $hardened_blocks]} {
     $utilization $top_cells $copies $lane_cells $top_macros $copies $lane_macros $utilization_target \
     $utilization_tolerance]
   set aspect [expr {[$die dx] / double([$die dy])}]
-  result [expr {abs($aspect - $aspect_target) <= 0.01}] "outline" [format "%.3f:1, plan %.1f:1" $aspect $aspect_target]
+  result [expr {abs($aspect - $aspect_target) <= 0.01}] "outline" [format "%.3f:1, target %.1f:1" $aspect $aspect_target]
 } else {
   puts "NOTE utilization and outline are judged at the top level"
 }

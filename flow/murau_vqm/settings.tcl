@@ -41,6 +41,7 @@ set pin_layers {M4 M5}
 # Placement
 set place_density 0.60
 set max_fanout 24
+set max_wire_length 80
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Routing
@@ -56,6 +57,7 @@ set scan_tail_excluded {*first_stage*}
 set enable_tree {
   10.8 BUFx4f_ASAP7_75t_L
   43.2 BUFx12f_ASAP7_75t_L
+  129.6 BUFx16f_ASAP7_75t_L
 }
 
 # Power grid

@@ -34,6 +34,7 @@ set pin_layers {M4 M5}
 # Placement
 set place_density 0.68
 set max_fanout 24
+set max_wire_length 80
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Routing
