@@ -63,6 +63,15 @@ flow's own reports. Area counts standard cells only. The records beside this fil
      - not routed
      - 35,855
      - 5,320
+   * - ``top-place-2``
+     - detailed placement
+     - -34
+     - -2.5
+     - -14
+     - 0
+     - not routed
+     - 35,886
+     - 5,320
 
 Records:
 

@@ -57,12 +57,35 @@ Hold is left for the clock tree stage, where the real clock arrivals are known.
 Top level
 ---------
 
-The top places both lanes from the placed lane's abstract. ``top-place-1`` reaches -225 ps, and every path within
-200 ps of the worst starts at ``scan_en`` on the south edge and ends at a scan enable in the fusion unit or the totals
-on the east side, about 300 um away. In the ``func`` mode of sign-off ``scan_en`` is held low, so these paths are
-not timed there; they matter only in ``shift``, at 5 ns. The flow's single SDC still times them at the core clock,
-which hides the functional paths behind them. The next run gives the flow the same case analysis per mode as
-sign-off, and times ``scan_en`` against the shift clock only.
+The top places both lanes from the placed lane's abstract. ``top-place-1`` reached -225 ps, and every path within
+200 ps of the worst started at ``scan_en`` on the south edge and ended at a scan enable in the fusion unit or the
+totals on the east side, about 300 um away. In the ``func`` mode of sign-off ``scan_en`` is held low, so these paths
+are not timed there. They matter only in ``shift``, at 5 ns. The flow's own SDC additions now give paths from
+``scan_en`` six core periods for setup (``scan_en`` changes only between shift and capture), repair splits wires
+over 80 um, and the top's ``scan_en`` tree has a third level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - ``top-place-1``
+     - ``top-place-2``
+   * - setup WNS / TNS
+     - -225 ps / -360 ns
+     - -34 ps / -2.5 ns
+   * - hold WNS (fast corner, ideal clocks)
+     - -15 ps
+     - -14 ps
+   * - cells / area
+     - 35,855 / 5,320 um2
+     - 35,886 / 5,320 um2
+   * - utilization of the top's core (macros and lanes included)
+     - 65.8%
+     - 65.6%
+
+In ``top-place-2`` the worst paths still start at ``scan_en`` and end at the AHB slave's registers beside it
+(``scan_en -> u_ahb/hrdata[15]``, -34 ps, 10 levels), so the functional paths of the top are inside 34 ps.
 
 What was not run
 ----------------
