@@ -102,8 +102,12 @@ asynchronous to ``clk``.
      - ``clk``, ``hclk``
      - scan chain outputs
 
-Every input is sampled by a register at its pin and every output comes from a register, so each port has one
-register stage of latency and no combinational path runs from an input to an output.
+Data inputs are sampled by a register at their pins, and every output comes from a register. Three handshake
+inputs also reach logic in the cycle they arrive: ``s_axis_pix_tvalid`` with ``tlast`` and the eos flag (so that
+the input stops at a stripe's end), and ``m_axis_blur_tready`` (so that the output FIFO can send a sample every
+cycle). ``s_axis_pix_tready``, ``s_axis_prev_tready``, ``m_axis_blur_tvalid`` and ``m_score_valid`` are gated low by
+the core reset after their registers, so they fall at the first ``clk`` edge of a reset. Apart from that gate, no
+combinational path runs from an input to an output.
 
 Pixel stream
 ------------
