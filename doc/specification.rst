@@ -529,6 +529,54 @@ Levels
 Both lane copies use one hardened view with no parameter override. The lane has eight scan segments
 (``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``) declared in its RTL.
 
+Floorplan
+---------
+
+Data flows west to east. The two lanes stand in the middle band, ``u_lane0`` south and ``u_lane1`` north, with a
+horizontal channel between them for the top's own wires, since a lane's abstract blocks M1 to M7. The west band
+holds the pixel input, pyramid, temporal unit and the detail-loss unit with its five memories. The east band holds
+the totals, the fusion unit with the model memory, and the output FIFO. The AHB slave sits at the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - ports
+     - edge
+     - note
+   * - ``clk``
+     - west, at the southwest corner
+     - where the chip's clock spine lands
+   * - ``s_axis_pix_*``, ``s_axis_prev_*``
+     - west
+     -
+   * - ``m_axis_blur_*``, ``m_score_*``
+     - east
+     -
+   * - ``rst_n``, AHB, scan
+     - south
+     -
+
+Inside a lane the five line-buffer memories stand in the west part in back-to-back pairs, each facing its logic
+across a pin channel, and the moments, divider and log2 pipeline fill the east part. The lane's window-mean pins
+leave from its west edge and its fidelity terms from its east edge. Memories lie flush with a core edge or leave at
+least 14 um of rows, since shorter rows get no tap.
+
+The outline is sized so that the standard cells of both levels and all macros fill 52% of the top's core, on a 1.6:1
+rectangle. With the placed areas of the first placement (4,640 um2 of cells a lane, 5,320 um2 at the top, 18,960 um2
+of memories, and 15% allowed for growth until routing), the core is 322.7 x 201.7 um and the die 324.9 x 203.9 um.
+A lane is 190.3 x 85.3 um. The outline is fixed at RTL freeze from the areas after repair.
+
+Scan
+----
+
+The design has full scan in eight chains of scan flops (``SDFH``), balanced within 10% and stitched by location after
+placement. Each lane carries eight segments between ``scan_in[7:0]`` and ``scan_out[7:0]`` (569 or 570 flops each in
+the first placement). At the top each chain takes the AHB flops first, then the core flops, then the segments of
+``u_lane0`` and ``u_lane1``. A lockup latch joins the ``hclk`` part of a chain to its ``clk`` part. No chain ends on
+the first stage of a synchronizer. The kit's scan flops have only an inverted output, so the chains invert. Scan
+shift runs at 200 MHz with ``scan_en`` high, and every clock gate's test enable is ``scan_en``.
+
 Clock tree
 ----------
 
