@@ -45,7 +45,25 @@ flow's own reports. Area counts standard cells only. The records beside this fil
      - not routed
      - 39,965
      - 5,422
-   * - ``lane-place-5``
+   * - ``lane-place-2``
+     - detailed placement
+     - -914
+     - -1,828
+     - 
+     - 
+     - not routed
+     - 
+     - 
+   * - ``lane-place-3``
+     - detailed placement
+     - -445
+     - -574
+     - -12
+     - 0
+     - not routed
+     - 35,952
+     - 4,939
+   * - ``lane-place-4``
      - detailed placement
      - -27
      - -0.24
@@ -54,7 +72,43 @@ flow's own reports. Area counts standard cells only. The records beside this fil
      - not routed
      - 32,116
      - 4,638
+   * - ``lane-place-5``
+     - detailed placement, views
+     - -32
+     - -0.35
+     - -14
+     - 0
+     - not routed
+     - 32,341
+     - 4,675
    * - ``top-place-1``
+     - floorplan
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - 
+   * - ``top-place-2``
+     - scan stitching
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - 
+   * - ``top-place-3``
+     - detailed placement
+     - -908
+     - -3,362
+     - 
+     - 
+     - not routed
+     - 
+     - 
+   * - ``top-place-4``
      - detailed placement
      - -225
      - -360
@@ -63,7 +117,16 @@ flow's own reports. Area counts standard cells only. The records beside this fil
      - not routed
      - 35,855
      - 5,320
-   * - ``top-place-2``
+   * - ``top-place-5``
+     - detailed placement
+     - -284
+     - -55
+     - 
+     - 
+     - not routed
+     - 
+     - 
+   * - ``top-place-6``
      - detailed placement
      - -34
      - -2.5
@@ -72,8 +135,17 @@ flow's own reports. Area counts standard cells only. The records beside this fil
      - not routed
      - 35,886
      - 5,320
+   * - ``ci-lane``
+     - scan stitching (global placement)
+     - -24
+     - -0.25
+     - 
+     - 
+     - not routed
+     - 
+     - 
 
-Records:
+Blank cells were not recorded for that run. Records:
 
 - ``synthesis-1.rst``: first cell counts, and why ``LANES`` stays 2
 - ``placement-1.rst``: the lane and the top through placement
