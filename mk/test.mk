@@ -2,7 +2,7 @@
 
 # Continuous integration runs 'make test', four groups side by side
 SIGNOFF_JOBS ?= 5
-SIGNOFF_FUNCTION = lock,design,bench,mutants
+SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage
 
 .PHONY: test test-model test-function-top test-function-lane test-flow-lane test-flow-top
 
@@ -27,8 +27,8 @@ test-function-lane:
 test-flow-lane:
 	@echo "test: flow of vqm_lane"
 	$(MAKE) ci-lane
-	$(MAKE) check-floorplan-test
-	signoff run signoff/vqm_lane.toml --early $(BUILD)/vqm_lane/6_scan_chains.odb --out build/signoff/ci_vqm_lane_early
+	$(MAKE) BUILD=$(BUILD)/ci check-floorplan-test
+	signoff run signoff/vqm_lane.toml --early $(BUILD)/ci/vqm_lane/6_scan_chains.odb --out build/signoff/ci_vqm_lane_early
 
 # The top's synthesis and its constraints on the synthesized netlist
 test-flow-top:

@@ -40,3 +40,9 @@ reason = "scan flops are swapped in and stitched into eight chains after placeme
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the hclk tree to the clk tree"
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "vqm_lane_product"
+text = ["rows_after(LEVELS) > 1"]
+reason = "every instance has more than one row, so the compression always ends on two rows and the zero carry is never selected"

@@ -56,3 +56,9 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "vqm_lane_product"
+text = ["rows_after(LEVELS) > 1"]
+reason = "every instance has more than one row, so the compression always ends on two rows and the zero carry is never selected"

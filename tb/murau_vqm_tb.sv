@@ -1546,6 +1546,16 @@ module murau_vqm_tb;
     longint rate;
     initial_reset(0);
     load_model();
+
+    // a vector count above 256 reads back as written and is used as 256
+    if (case_num_vectors == MAX_VECTORS) begin
+      window_open();
+      reg_write(ADDR_NUM_VECTORS, 32'h1FF);
+      reg_check(ADDR_NUM_VECTORS, 32'h1FF, "NUM_VECTORS above 256");
+      window_close();
+      progress("NUM_VECTORS set to 511, scored as 256");
+    end
+
     phase = "workload";
     progress("streaming the workload");
     run_frames(frame_count - 1, 1);
@@ -2171,8 +2181,9 @@ module murau_vqm_tb;
 
   // Score the case with a model whose kernel the bench knows. OFFSET = 32767 holds every feature at 32767 whatever
   // the totals, and both vectors lie at one distance from it, where the kernel is an odd table value. Their alphas
-  // are 128 and 255 * 128, so each product has bit 7 set and the bits below it clear, and the score is BIAS plus
-  // the kernel exactly.
+  // are 128 and 255 * 128, so each product has bit 7 set and the bits below it clear, and the score of frame 0 is
+  // BIAS plus the kernel exactly. Frame 1 takes a BIAS just below the largest score and frame 2 negative alphas and
+  // a BIAS just above the smallest, so that the score saturates both ways.
   task automatic check_known_kernel();
     int delta;
     int distance;
@@ -2204,9 +2215,25 @@ module murau_vqm_tb;
     window_close();
     for (int f = 0; f < frame_count; f++) begin
       score_override_valid[f] = 1;
-      score_override[f] = bias + 32'(kernel);
+      score_override[f] = f == 0 ? bias + 32'(kernel) : f == 1 ? 32'h7FFF_FFFF : 32'h8000_0000;
     end
     rewind_case();
+    run_frames(0, 1);
+
+    // saturate upwards
+    window_open();
+    reg_write(ADDR_BIAS, 32'h7FFF_F800);
+    window_close();
+    progress("BIAS 7ffff800, the score must saturate at 7fffffff");
+    run_frames(1, 1);
+
+    // saturate downwards
+    window_open();
+    reg_write(ADDR_BIAS, 32'h8000_0100);
+    write_vector(0, {32'(-128), {5{16'h7FFF}}, centre});
+    write_vector(1, {32'(-32640), {5{16'h7FFF}}, centre});
+    window_close();
+    progress("BIAS 80000100 with negative alphas, the score must saturate at 80000000");
     run_frames(frame_count - 1, 1);
     finish_streams();
   endtask
