@@ -78,7 +78,9 @@ module vqm_fifo #(
   end
 
   always_ff @(posedge fifo_clk) begin
-    if (load) begin
+    if (rst) begin
+      out_data <= '0;
+    end else if (load) begin
       out_data <= storage[read_pointer];
     end
   end

@@ -1,0 +1,48 @@
+# Scan shift and four-state reset checks
+
+CHECKS := build/checks
+SCAN_LANE_NETLIST ?= $(BUILD)/vqm_lane/final.v
+SCAN_TOP_NETLIST ?= $(BUILD)/murau_vqm/final.v
+
+.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-test xcheck xcheck-test
+
+# Flush every chain of each level's netlist
+scan-shift-lane:
+	python3 scripts/scan_shift.py vqm_lane $(SCAN_LANE_NETLIST) --work $(CHECKS)/scan_shift_vqm_lane
+
+scan-shift-top:
+	python3 scripts/scan_shift.py murau_vqm $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) \
+	  --work $(CHECKS)/scan_shift_murau_vqm
+
+scan-shift: scan-shift-lane scan-shift-top
+
+# Run the scan check on faulty copies of the lane's netlist, and pass only if each fails for its own reason
+scan-shift-test:
+	mkdir -p $(CHECKS)/scan_test
+	@echo "Checking a lane netlist with two SI connections swapped, which must fail"
+	python3 -B tests/scan/break_chain.py swap $(SCAN_LANE_NETLIST) $(CHECKS)/scan_test/swapped_si.v
+	! python3 scripts/scan_shift.py vqm_lane $(CHECKS)/scan_test/swapped_si.v --work $(CHECKS)/scan_test/swapped_si \
+	  > $(CHECKS)/scan_test/swapped_si.log
+	grep -q "^FAIL scan_shift_vqm_lane: 200 of [0-9]* scan flops are on no chain" $(CHECKS)/scan_test/swapped_si.log || \
+	  { tail -n 5 $(CHECKS)/scan_test/swapped_si.log; exit 1; }
+	@echo "Checking a lane netlist with one flop's scan enable tied low, which must fail"
+	python3 -B tests/scan/break_chain.py enable $(SCAN_LANE_NETLIST) $(CHECKS)/scan_test/tied_se.v
+	! python3 scripts/scan_shift.py vqm_lane $(CHECKS)/scan_test/tied_se.v --work $(CHECKS)/scan_test/tied_se \
+	  > $(CHECKS)/scan_test/tied_se.log
+	grep -q "^FAIL scan_shift_vqm_lane: pattern lost on chain 3$$" $(CHECKS)/scan_test/tied_se.log || \
+	  { tail -n 5 $(CHECKS)/scan_test/tied_se.log; exit 1; }
+	@echo "scan-shift-test passed"
+
+# Reset the RTL in four-state simulation and look for unknown control outputs
+xcheck:
+	python3 scripts/xcheck.py --work $(CHECKS)/xcheck
+
+# Run it on a fusion unit whose m_score_valid has lost its reset, which must fail on m_score_valid
+xcheck-test:
+	@echo "Checking RTL without the reset of m_score_valid, which must fail"
+	sh tests/xcheck/drop_score_reset.sh $(CHECKS)/xcheck_test
+	! python3 scripts/xcheck.py --replace $(CHECKS)/xcheck_test/vqm_fusion.sv --work $(CHECKS)/xcheck_test \
+	  > $(CHECKS)/xcheck_test.log
+	grep -q "^FAIL xcheck: unknown after reset:.* m_score_valid" $(CHECKS)/xcheck_test.log || \
+	  { tail -n 5 $(CHECKS)/xcheck_test.log; exit 1; }
+	@echo "xcheck-test passed"
