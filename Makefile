@@ -25,15 +25,42 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: help clean-lane clean-top ci-lane check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-test
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-global-place lane-scan-chains lane-repair lane-place
-.PHONY: lane-abstract top-synth top-floorplan top-pdn top-scan top-global-place top-scan-chains top-repair top-place
+.PHONY: top-cts top-global-route top-detail-route top-final top-gds power-sources handoff signoff signoff-lane signoff-top
+.PHONY: lane-cts lane-global-route lane-detail-route lane-final lane-gds lane-views top-synth top-floorplan top-pdn top-scan top-global-place top-scan-chains top-repair top-place
 
 help:
-	@echo "lane-synth lane-floorplan lane-pdn lane-scan lane-global-place lane-scan-chains lane-repair lane-place lane-abstract"
+	@echo "lane-synth lane-floorplan lane-pdn lane-scan lane-global-place lane-scan-chains lane-repair lane-place"
+	@echo "lane-cts lane-global-route lane-detail-route lane-final lane-gds lane-views"
 	@echo "top-synth top-floorplan top-pdn top-scan top-global-place top-scan-chains top-repair top-place"
+	@echo "top-cts top-global-route top-detail-route top-final top-gds power-sources"
+	@echo "signoff handoff test scan-shift xcheck levels"
 	@echo "ci-lane check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-test clean-lane clean-top"
 
+# Content stamps
+# A stamp is rewritten only when the content of the files behind it changes, so that a fresh checkout of the
+# same sources rebuilds nothing that the build folder already holds. A stage depends on its script, the shared
+# loader, the level's settings and constraints, and the database of the stage before.
+.PHONY: FORCE
+RTL_NAMES = $(patsubst $(ROOT)/%,%,$(RTL_FILES))
+LEVEL_FILES = flow/load.tcl flow/$(1)/settings.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc
+STAMP = mkdir -p $(@D) && md5sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+# The lane's netlist depends only on its own hierarchy's sources, the top's on all
+SYNTH_SOURCES_vqm_lane = rtl/vqm_pkg.sv $(wildcard rtl/vqm_lane*.sv) rtl/vqm_divider.sv rtl/vqm_log2.sv \
+	rtl/vqm_clock_gate.sv rtl/vqm_sram_256x128.sv
+SYNTH_SOURCES_murau_vqm = $(RTL_NAMES)
+
+$(BUILD)/stamps/%/synth: FORCE
+	@$(call STAMP,flow/$*/config.mk flow/synth.tcl constraints/$*.sdc $(SYNTH_SOURCES_$*))
+
+$(BUILD)/stamps/%/floorplan: FORCE
+	@$(call STAMP,flow/$*/floorplan.tcl $(call LEVEL_FILES,$*))
+
+$(BUILD)/stamps/%: FORCE
+	@$(call STAMP,flow/$(notdir $*).tcl $(call LEVEL_FILES,$(patsubst %/,%,$(dir $*))))
+
 # Synthesis in ORFS, one netlist per level
-$(BUILD)/%/1_synth.v: flow/%/config.mk flow/synth.tcl constraints/%.sdc $(RTL_FILES)
+$(BUILD)/%/1_synth.v: $(BUILD)/stamps/%/synth
 	mkdir -p $(BUILD)/$*/reports
 	TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/$*/config.mk WORK_HOME=$(ROOT)/$(BUILD)/$*/orfs \
 	  PROJECT_ROOT=$(ROOT) RTL_FILES="$(RTL_FILES)" NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
@@ -49,29 +76,57 @@ STAGE = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) openroad -no_init -exit -threads $(TH
 $(BUILD)/%/logs:
 	mkdir -p $@
 
-FLOORPLAN_INPUTS = $(BUILD)/$(1)/1_synth.v flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl flow/load.tcl \
-	constraints/$(1).sdc constraints/$(1)_flow.sdc
-
-$(BUILD)/vqm_lane/2_floorplan.odb: $(call FLOORPLAN_INPUTS,vqm_lane) | $(BUILD)/vqm_lane/logs
+$(BUILD)/vqm_lane/2_floorplan.odb: $(BUILD)/vqm_lane/1_synth.v $(BUILD)/stamps/vqm_lane/floorplan | $(BUILD)/vqm_lane/logs
 	$(call STAGE,vqm_lane,flow/vqm_lane/floorplan.tcl)
 
-$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/pdn.tcl
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb $(BUILD)/stamps/%/pdn
 	$(call STAGE,$*,flow/pdn.tcl)
 
-$(BUILD)/%/4_scan.odb: $(BUILD)/%/3_pdn.odb flow/scan.tcl
+$(BUILD)/%/4_scan.odb: $(BUILD)/%/3_pdn.odb $(BUILD)/stamps/%/scan
 	$(call STAGE,$*,flow/scan.tcl)
 
-$(BUILD)/%/5_global_place.odb: $(BUILD)/%/4_scan.odb flow/global_place.tcl
+$(BUILD)/%/5_global_place.odb: $(BUILD)/%/4_scan.odb $(BUILD)/stamps/%/global_place
 	$(call STAGE,$*,flow/global_place.tcl)
 
-$(BUILD)/%/6_scan_chains.odb: $(BUILD)/%/5_global_place.odb flow/scan_chains.tcl
+$(BUILD)/%/6_scan_chains.odb: $(BUILD)/%/5_global_place.odb $(BUILD)/stamps/%/scan_chains
 	$(call STAGE,$*,flow/scan_chains.tcl)
 
-$(BUILD)/%/7_repair_design.odb: $(BUILD)/%/6_scan_chains.odb flow/repair_design.tcl
+$(BUILD)/%/7_repair_design.odb: $(BUILD)/%/6_scan_chains.odb $(BUILD)/stamps/%/repair_design
 	$(call STAGE,$*,flow/repair_design.tcl)
 
-$(BUILD)/%/8_detail_place.odb: $(BUILD)/%/7_repair_design.odb flow/detail_place.tcl
+$(BUILD)/%/8_detail_place.odb: $(BUILD)/%/7_repair_design.odb $(BUILD)/stamps/%/detail_place
 	$(call STAGE,$*,flow/detail_place.tcl)
+
+$(BUILD)/%/9_cts.odb: $(BUILD)/%/8_detail_place.odb $(BUILD)/stamps/%/cts
+	$(call STAGE,$*,flow/cts.tcl)
+
+$(BUILD)/%/10_global_route.odb: $(BUILD)/%/9_cts.odb $(BUILD)/stamps/%/global_route
+	$(call STAGE,$*,flow/global_route.tcl)
+
+$(BUILD)/%/11_detail_route.odb: $(BUILD)/%/10_global_route.odb $(BUILD)/stamps/%/detail_route
+	$(call STAGE,$*,flow/detail_route.tcl)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/11_detail_route.odb $(BUILD)/stamps/%/final
+	$(call STAGE,$*,flow/final.tcl)
+
+$(BUILD)/%/final.v $(BUILD)/%/final.def $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
+	@test -f $@
+
+# GDS, merged by KLayout from the final DEF and the cells' and blocks' GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(if $(filter murau_vqm,$(1)),$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/vqm_lane/vqm_lane.lef)
+BLOCK_GDS = $(if $(filter murau_vqm,$(1)),$(BUILD)/vqm_lane/final.gds)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$*/klayout.lyt --reference-dir $(BUILD)/$* \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(call MACRO_LEFS,$*)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def \
+	  -rd in_files="$(CELL_GDS) $(call BLOCK_GDS,$*)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$*/logs/gds.log; exit 1; }
 
 # Statistics lane
 lane-synth: $(BUILD)/vqm_lane/1_synth.v
@@ -82,22 +137,32 @@ lane-global-place: $(BUILD)/vqm_lane/5_global_place.odb
 lane-scan-chains: $(BUILD)/vqm_lane/6_scan_chains.odb
 lane-repair: $(BUILD)/vqm_lane/7_repair_design.odb
 lane-place: $(BUILD)/vqm_lane/8_detail_place.odb
+lane-cts: $(BUILD)/vqm_lane/9_cts.odb
+lane-global-route: $(BUILD)/vqm_lane/10_global_route.odb
+lane-detail-route: $(BUILD)/vqm_lane/11_detail_route.odb
+lane-final: $(BUILD)/vqm_lane/final.odb
+lane-gds: $(BUILD)/vqm_lane/final.gds
 
-# Lane views for the top level, each corner in a session of its own
-LANE_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/vqm_lane/vqm_lane_$(corner).lib)
+# Timing and physical views of a level, each corner in a session of its own
+VIEWS = $(foreach corner,slow typical fast,$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUILD)/$(1)/$(1).lef
+LANE_VIEWS := $(call VIEWS,vqm_lane)
 
-$(BUILD)/vqm_lane/vqm_lane_%.lib: $(BUILD)/vqm_lane/8_detail_place.odb flow/abstract.tcl
-	CORNER=$* $(call STAGE,vqm_lane,flow/abstract.tcl)
+define VIEW_RULES
+$(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1).lef &: $(BUILD)/$(1)/final.odb $(BUILD)/stamps/$(1)/abstract
+	CORNER=slow $$(call STAGE,$(1),flow/abstract.tcl)
 
-$(BUILD)/vqm_lane/vqm_lane.lef: $(BUILD)/vqm_lane/vqm_lane_slow.lib
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/stamps/$(1)/abstract
+	CORNER=$$* $$(call STAGE,$(1),flow/abstract.tcl)
+endef
+$(foreach level,vqm_lane murau_vqm,$(eval $(call VIEW_RULES,$(level))))
 
-lane-abstract: $(LANE_VIEWS) $(BUILD)/vqm_lane/vqm_lane.lef
+lane-views: $(LANE_VIEWS)
 
 # Continuous integration: the lane from a clean build through global placement and scan stitching, which
 # stops on unmatched or missing constraints, illegal macros and open supplies
 ci-lane:
-	rm -rf $(BUILD)/vqm_lane
-	$(MAKE) lane-scan-chains
+	rm -rf $(BUILD)/ci
+	$(MAKE) BUILD=$(BUILD)/ci lane-place
 
 clean-lane:
 	rm -rf $(BUILD)/vqm_lane
@@ -128,8 +193,8 @@ check-floorplan-test: $(BUILD)/vqm_lane/8_detail_place.odb
 	@echo "check-floorplan-test passed"
 
 # Top level, which places the lane from its placed abstract
-$(BUILD)/murau_vqm/2_floorplan.odb: $(call FLOORPLAN_INPUTS,murau_vqm) $(LANE_VIEWS) $(BUILD)/vqm_lane/vqm_lane.lef \
-	$(BUILD)/vqm_lane/8_detail_place.odb | $(BUILD)/murau_vqm/logs
+$(BUILD)/murau_vqm/2_floorplan.odb: $(BUILD)/murau_vqm/1_synth.v $(BUILD)/stamps/murau_vqm/floorplan $(LANE_VIEWS) \
+	$(BUILD)/vqm_lane/vqm_lane.lef | $(BUILD)/murau_vqm/logs
 	$(call STAGE,murau_vqm,flow/murau_vqm/floorplan.tcl)
 
 top-synth: $(BUILD)/murau_vqm/1_synth.v
@@ -140,8 +205,54 @@ top-global-place: $(BUILD)/murau_vqm/5_global_place.odb
 top-scan-chains: $(BUILD)/murau_vqm/6_scan_chains.odb
 top-repair: $(BUILD)/murau_vqm/7_repair_design.odb
 top-place: $(BUILD)/murau_vqm/8_detail_place.odb
+top-cts: $(BUILD)/murau_vqm/9_cts.odb
+top-global-route: $(BUILD)/murau_vqm/10_global_route.odb
+top-detail-route: $(BUILD)/murau_vqm/11_detail_route.odb
+top-final: $(BUILD)/murau_vqm/final.odb
+top-gds: $(BUILD)/murau_vqm/final.gds
+
+# Bump feed points for the top's static-drop analysis, from its power grid
+power-sources: $(BUILD)/murau_vqm/3_pdn.odb
+	DATABASE=$< OUTPUT=signoff/murau_vqm_bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
+
+# Hand-off views of each level: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+HANDOFF := build/handoff
+HANDOFF_FILES = $(BUILD)/$(1)/final.gds $(call VIEWS,$(1)) $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef
+
+handoff: $(foreach level,vqm_lane murau_vqm,$(call HANDOFF_FILES,$(level)))
+	@for level in vqm_lane murau_vqm; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.sdc constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	  echo "Wrote the hand-off views of $$level in $(HANDOFF)/$$level"; \
+	done
+
+# Sign-off: every level from its sources to GDS, the signoff command on each, then the project's own checks.
+# Every step runs, and the target fails at the end if any step failed.
+SIGNOFF_STEPS = signoff-lane signoff-top scan-shift xcheck levels
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-lane: $(BUILD)/vqm_lane/final.gds $(LANE_VIEWS)
+	signoff run signoff/vqm_lane.toml -j $(THREADS)
+
+signoff-top: $(BUILD)/murau_vqm/final.gds
+	signoff run signoff/murau_vqm.toml -j $(THREADS)
 
 clean-top:
 	rm -rf $(BUILD)/murau_vqm
 
 include mk/test.mk
+
+include mk/scripts.mk
+include mk/checks.mk

@@ -75,25 +75,40 @@ proc read_constraints {args} {
   }
 }
 
-# Remove tie cells, and nets, that the scan edits left with no load
-proc remove_idle_ties {} {
+# Remove the tie cells, buffers and inverters that drive nothing, and nets left with no connection
+# The scan edits leave them behind where a port or pin moves to a new net. A net that keeps the name of a port
+# would also be written as that port, with two drivers.
+proc remove_idle_cells {} {
   set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
         continue
       }
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
-        puts "Removed [$inst getName], which drives nothing"
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
+      set idle 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          set idle 0
+        }
+      }
+      if {!$idle} {
+        continue
+      }
+      puts "Removed [$inst getName], which drives nothing"
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
           odb::dbNet_destroy $net
         }
       }
+      odb::dbInst_destroy $inst
+      incr removed
     }
   }
   foreach net [$block getNets] {
@@ -171,9 +186,12 @@ proc write_stage {database} {
 }
 
 # Report slack, area and placement figures of a stage
-proc report_stage {stage} {
+# Parasitics come from placement unless another source is named (-global_routing, or none for extracted ones).
+proc report_stage {stage {parasitics -placement}} {
   global build
-  estimate_parasitics -placement
+  if {$parasitics ne ""} {
+    estimate_parasitics $parasitics
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cell_area 0.0
@@ -265,4 +283,31 @@ proc report_congestion {stage} {
   puts $out "route_overflow $overflow"
   close $out
   puts "route_overflow $overflow"
+}
+
+# Report the clock arrival at the registers of each clock and at each macro clock pin
+proc report_clock_tree {stage} {
+  global build
+  set lines [list "stage $stage"]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    foreach corner {slow fast} {
+      set times [lmap {pin corners} $pins {expr {1e12 * [dict get $corners $corner]}}]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      lappend lines [format "%s %s registers %d arrival_ps min %.1f mean %.1f max %.1f skew %.1f" \
+        $clock $corner [llength $times] $low $mean $high [expr {$high - $low}]]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/clk]
+    lappend lines [format "macro %s clock_arrival_ps %.1f" [$inst getName] [get_property $pin arrival_max_rise]]
+  }
+  set out [open $build/reports/${stage}_clock.txt w]
+  puts $out [join $lines \n]
+  close $out
+  puts [join $lines \n]
 }

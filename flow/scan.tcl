@@ -94,6 +94,6 @@ foreach inst [$block getInsts] {
 }
 puts "Moved the test enable of $moved clock gates to scan_en"
 
-remove_idle_ties
+remove_idle_cells
 
 write_stage $build/4_scan.odb

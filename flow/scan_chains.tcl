@@ -135,7 +135,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 puts "Inserted $latches lockup latches"
 
-remove_idle_ties
+remove_idle_cells
 
 # Rebuild the scan_en tree by location
 # The placer's repair drives scan_en's thousands of loads through chains of small buffers, which miss the
@@ -181,7 +181,7 @@ foreach {pitch cell} $enable_tree {
       set y [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 1}]] / [llength $chunk] / double($dbu)}]
       set name scan_enable_[string map {. _} $pitch]_[incr buffers]
       insert_buffer -buffer_cell $cell -net scan_en -load_pins [lmap load $chunk {lindex $load 2}] \
-        -location [list $x $y] -buffer_name $name -net_name $name
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
     }
   }
   puts "scan_en tree: $buffers $cell on a $pitch um grid"

@@ -1,6 +1,6 @@
 # Murau-VQM top level: implementation
 
-include = "signoff/murau_vqm.limits.toml"
+include = ["signoff/murau_vqm.limits.toml", "signoff/murau_vqm_bumps.toml"]
 design = "designs/murau_vqm.json"
 
 [files]

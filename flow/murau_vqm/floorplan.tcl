@@ -6,52 +6,29 @@ read_verilog $build/1_synth.v
 link_design murau_vqm
 read_constraints
 
-# Sum the areas to fill: the top's own cells, both lanes' placed cells, and every macro
+# Find the lanes
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set lane_db [odb::dbDatabase_create]
-odb::read_db $lane_db $::env(BLOCKS_DIR)/vqm_lane/8_detail_place.odb
-set lane_cells 0.0
-set lane_macros 0.0
-foreach inst [[[$lane_db getChip] getBlock] getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set lane_macros [expr {$lane_macros + $area}]
-  } elseif {![string match TAPCELL* [$master getName]]} {
-    set lane_cells [expr {$lane_cells + $area}]
-  }
-}
-set cells 0.0
-set macros 0.0
 set lanes {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
-  if {[$master getName] in $hardened_blocks} {
+  if {[[$inst getMaster] getName] in $hardened_blocks} {
     lappend lanes [$inst getName]
-    set lane_master $master
-  } elseif {[$master isBlock]} {
-    set macros [expr {$macros + $area}]
-  } else {
-    set cells [expr {$cells + $area}]
+    set lane_master [$inst getMaster]
   }
 }
 set lanes [lsort $lanes]
-set filled [expr {$cells * $cell_growth + $macros + [llength $lanes] * ($lane_cells + $lane_macros)}]
-puts [format "Top cells %.0f um2, top macros %.0f um2, %d lanes of %.0f + %.0f um2" \
-  $cells $macros [llength $lanes] $lane_cells $lane_macros]
-
-# Size the core at the planned utilization and aspect ratio, tall enough for both lanes and the channel
 set site_width 0.054
 set row_height 0.270
 set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
-set height [expr {sqrt($filled / $utilization / $aspect_ratio)}]
-set height [expr {max($height, 2 * $lane_height + $channel_min)}]
-set height [expr {ceil($height / $row_height) * $row_height}]
-set width [expr {round($height * $aspect_ratio / $site_width) * $site_width}]
-puts [format "Core %.3f x %.3f um, %.1f%% filled" $width $height [expr {100 * $filled / ($width * $height)}]]
+
+# Use the outline fixed at RTL freeze
+set width [expr {$core_sites * $site_width}]
+set height [expr {$core_rows * $row_height}]
+if {$height < 2 * $lane_height + $channel_min} {
+  utl::error FLW 9 "the core is too low for both lanes and the channel"
+}
+puts [format "Core %.3f x %.3f um" $width $height]
 
 set die [list 0 0 [expr {$width + 2 * $core_margin}] [expr {$height + 2 * $core_margin}]]
 set core [list $core_margin $core_margin [expr {$width + $core_margin}] [expr {$height + $core_margin}]]

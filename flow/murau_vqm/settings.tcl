@@ -4,11 +4,11 @@
 set macro_masters {fakeram_256x128 fakeram_256x64}
 set hardened_blocks {vqm_lane}
 
-# Outline
-# The core is sized so that the cells of both levels and all macros fill 52% of it, 1.6 times as wide as high.
-set utilization 0.52
-set aspect_ratio 1.6
-set cell_growth 1.15
+# Outline, fixed at RTL freeze
+# After repair the top's cells take 5,320 um2, each lane's 4,675 um2 and the 16 macros 18,961 um2. At 52% on a
+# 1.6:1 rectangle that is a core of 321.84 x 201.15 um: 745 rows of 0.27 um and 5,960 sites of 0.054 um.
+set core_rows 745
+set core_sites 5960
 set core_margin 1.08
 set channel_min 14.04
 
@@ -46,7 +46,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Routing
 set signal_layers {M2 M7}
-set clock_layers {M4 M7}
+set clock_layers {M5 M7}
 
 # Scan
 # Each chain takes the AHB flops first, then the core flops, then both lanes' segments. A lockup latch joins
@@ -68,3 +68,21 @@ set m6_pitch 5.4
 set m7_pitch 10.8
 set m8_pitch 20.0
 set m9_pitch 20.0
+
+# Clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 10
+set clock_cluster_diameter 30
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+set clock_stage_ps 18.0
+set sram_clock_lead 25.0
+set hold_margin 10.0
+set clock_enable_and AND2x2_ASAP7_75t_L
+
+# Routing
+set routing_adjustment 0.25
+
+# Fill
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

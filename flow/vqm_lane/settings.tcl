@@ -39,7 +39,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Routing
 set signal_layers {M2 M7}
-set clock_layers {M4 M7}
+set clock_layers {M5 M7}
 
 # Scan
 set scan_chains 8
@@ -58,3 +58,21 @@ set supply_pin_layers {M7}
 set m5_pitch 5.4
 set m6_pitch 5.4
 set m7_pitch 10.8
+
+# Clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 10
+set clock_cluster_diameter 30
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+set clock_stage_ps 18.0
+set sram_clock_lead 25.0
+set hold_margin 10.0
+set clock_enable_and AND2x2_ASAP7_75t_L
+
+# Routing
+set routing_adjustment 0.25
+
+# Fill
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

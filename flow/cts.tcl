@@ -1,0 +1,315 @@
+# Clock tree
+
+source flow/load.tcl
+load_stage $build/8_detail_place.odb
+read_constraints
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use [get_lib_cells $dont_use_cells]
+set block [ord::get_db_block]
+
+# Estimate clock wires on M6, where the tree is routed, rather than at the platform's blended rate
+set_wire_rc -clock -layer M6
+
+proc pin_net {inst pin} {
+  [$inst findITerm $pin] getNet
+}
+
+# Put a new buffer between a net and some of its loads, at a location in um
+proc add_buffer {master name net loads x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Flatten nested clock gates
+# A gate inside a gated group is moved onto the group's own clock, with the group's enable ANDed into its own.
+# Both latches open in the same phase of the same clock, so every gated clock keeps its pulses, and every
+# register then sits exactly one gate below the tree.
+set and_master [[ord::get_db] findMaster $clock_enable_and]
+set flattened 0
+set nested 1
+while {$nested} {
+  set nested 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set driver [[pin_net $inst CLK] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set outer [$driver getInst]
+    set name [string map {/ _ . _ [ _ ] _} [$inst getName]]
+    set gate [odb::dbInst_create $block $and_master ${name}_enable_and]
+    set enable [odb::dbNet_create $block ${name}_enable]
+    [$gate findITerm A] connect [pin_net $outer ENA]
+    [$gate findITerm B] connect [pin_net $inst ENA]
+    [$gate findITerm Y] connect $enable
+    [$inst findITerm ENA] connect $enable
+    [$inst findITerm CLK] connect [pin_net $outer CLK]
+    lassign [$inst getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr flattened
+    set nested 1
+  }
+}
+puts "Flattened $flattened nested clock gates"
+global_connect
+
+# Remove the buffers that placement and repair put on clock nets, so that the tree builder starts from bare nets
+set clock_nets {}
+foreach port [$block getBTerms] {
+  if {[$port getName] in {clk hclk}} {
+    lappend clock_nets [$port getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_nets [pin_net $inst GCLK]
+  }
+}
+set repair_buffers {}
+while {[llength $clock_nets]} {
+  set net [lindex $clock_nets 0]
+  set clock_nets [lrange $clock_nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend repair_buffers [$inst getName]
+      lappend clock_nets [pin_net $inst Y]
+    }
+  }
+}
+if {[llength $repair_buffers]} {
+  remove_buffers {*}$repair_buffers
+}
+puts "Removed [llength $repair_buffers] buffers from clock nets"
+
+# Take the SRAM and lane clock pins off the tree builder's nets
+# The builder would put them on a macro tree of their own, clocked apart from the registers. They are
+# hung back onto the register tree once it is built.
+set detached {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} {
+      continue
+    }
+    lappend detached $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+puts "Detached [expr {[llength $detached] / 2}] macro clock pins"
+
+# Build the tree below the root and every clock gate
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -repair_clock_nets
+
+# Move the root buffer next to the clock pin
+# The builder puts it at the middle of the first level's loads, so that the port's own driver would drive the
+# long wire to it.
+set port [$block findBTerm clk]
+set box [[lindex [$port getBPins] 0] getBBox]
+foreach iterm [[$port getNet] getITerms] {
+  set root [$iterm getInst]
+  $root setLocation [expr {[$box xMax] + 540}] [$box yMin]
+  puts "Moved [$root getName] to the clock pin"
+}
+
+# Time the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The mean clock arrival (ps) of the core clock's registers at the slow corner
+proc mean_register_arrival {} {
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    set sum [expr {$sum + [dict get $corners slow]}]
+    incr count
+  }
+  return [expr {1e12 * $sum / $count}]
+}
+
+# The core clock's arrival (ps) at a pin at the slow corner
+proc pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals core_clk slow]} {
+    utl::error FLW 42 "no core clock arrival at [get_full_name $pin]"
+  }
+  expr {1e12 * [dict get $arrivals core_clk slow]}
+}
+
+# The ungated nets of the tree that starts at a net: the net itself and every tree buffer's output below it
+proc tree_nets {net} {
+  set found [list $net]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni [concat $::clock_buffers $::clock_root_buffer]} {
+          continue
+        }
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal]} {
+            lappend next [$pin getNet]
+          }
+        }
+      }
+    }
+    lappend found {*}$next
+    set nets $next
+  }
+  return $found
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Clock a macro pin at a target arrival: tap the nearest tree net that arrives early enough, then add
+# buffers beside the pin until the arrival is within half a stage of the target
+proc clock_macro_pin {iterm net target} {
+  set inst [$iterm getInst]
+  lassign [pin_center $iterm] px py
+  set best ""
+  foreach candidate [tree_nets $net] {
+    set driver [$candidate getFirstOutput]
+    if {$driver eq "NULL"} {
+      set arrival 0.0
+      set box [[lindex [[lindex [$candidate getBTerms] 0] getBPins] 0] getBBox]
+      set dx [expr {[$box xMin] - $px}]
+      set dy [expr {[$box yMin] - $py}]
+    } else {
+      set arrival [pin_arrival $driver]
+      lassign [[$driver getInst] getLocation] x y
+      set dx [expr {$x - $px}]
+      set dy [expr {$y - $py}]
+    }
+    set distance [expr {abs($dx) + abs($dy)}]
+    if {$arrival < $target - 10.0 && ($best eq "" || $distance < $best_distance)} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 40 "no net of the tree of [$net getName] arrives before [$inst getName]'s target"
+  }
+  $iterm connect $best
+  estimate_parasitics -placement
+
+  # Place added buffers just outside the macro's pin edge
+  set box [$inst getBBox]
+  set side [expr {$px < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  set count 0
+  set arrival [pin_arrival $iterm]
+  set needed [expr {int(($target - $arrival) / $::clock_stage_ps)}]
+  while {$arrival < $target - $::clock_stage_ps / 2} {
+    set name [string map {/ _ . _ [ _ ] _} [$inst getName]]_clock_delay_$count
+    insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location [list [expr {($px + $side * 3000) / 1000.0}] [expr {$py / 1000.0}]] -buffer_name $name -net_name ${name}_net
+    incr count
+
+    # Insert the estimated number of buffers first, then time each further one
+    if {$count >= $needed} {
+      estimate_parasitics -placement
+      set arrival [pin_arrival $iterm]
+    }
+  }
+  puts [format "Clocked %s from %s with %d buffers: %.1f ps, target %.1f ps" [$inst getName] [$best getName] $count \
+    $arrival $target]
+}
+
+# Feed the lanes' clock pins from one buffer at the clock pin
+# Each lane's registers arrive a lane insertion after its pin, which its abstract stage measured. Where they
+# would still come after the top's registers, the top's root is delayed to meet them, or else the lane pins are
+# delayed to meet the top.
+set lane_pins {}
+set sram_pins {}
+foreach {iterm net} $detached {
+  if {[[[$iterm getInst] getMaster] getName] in $hardened_blocks} {
+    lappend lane_pins $iterm $net
+  } else {
+    lappend sram_pins $iterm $net
+  }
+}
+if {[llength $lane_pins]} {
+  set report [open $::env(BLOCKS_DIR)/vqm_lane/reports/abstract_clock.txt]
+  if {![regexp -line {^core_clk slow registers \d+ arrival_ps min \S+ mean (\S+)} [read $report] -> lane_insertion]} {
+    utl::error FLW 41 "the lane's clock report gives no mean register arrival"
+  }
+  close $report
+  puts "Lane insertion $lane_insertion ps"
+
+  set pin_x [expr {[$box xMax] / 1000.0 + 1.08}]
+  set pin_y [expr {[$box yMin] / 1000.0}]
+  add_buffer $clock_root_buffer lane_clock_root [$port getNet] [lmap {iterm net} $lane_pins {set iterm}] \
+    $pin_x [expr {$pin_y + 1.08}]
+  global_connect
+  estimate_parasitics -placement
+
+  set lane_registers [expr {[tcl::mathfunc::max {*}[lmap {iterm net} $lane_pins {pin_arrival $iterm}]] + $lane_insertion}]
+  set registers [mean_register_arrival]
+  puts [format "Lane registers at %.1f ps, the top's at %.1f ps" $lane_registers $registers]
+  if {$lane_registers > $registers + $clock_stage_ps / 2} {
+    set count [expr {round(($lane_registers - $registers) / $clock_stage_ps)}]
+    for {set index 0} {$index < $count} {incr index} {
+      add_buffer $clock_delay_buffer top_clock_delay_$index [pin_net $root A] [list [$root findITerm A]] $pin_x $pin_y
+    }
+    global_connect
+    puts "Delayed the top's root by $count buffers"
+  } else {
+    foreach {iterm net} $lane_pins {
+      clock_macro_pin $iterm [$port getNet] [expr {$registers - $lane_insertion}]
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# Clock each SRAM ahead of its registers, by the planned early arrival
+set registers [mean_register_arrival]
+puts [format "Mean register arrival %.1f ps" $registers]
+foreach {iterm net} $sram_pins {
+  clock_macro_pin $iterm $net [expr {$registers - $sram_clock_lead}]
+}
+report_clock_tree 9_cts_before_repair
+
+# Budget the ports again from the registers' mean arrival
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup, then hold with a margin for the top's view of the lane
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+global_connect
+check_placement -verbose
+
+check_macros
+check_supplies
+
+write_stage $build/9_cts.odb
+report_clock_tree 9_cts
+report_stage 9_cts

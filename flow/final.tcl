@@ -1,0 +1,25 @@
+# Fill and final views
+
+source flow/load.tcl
+load_stage $build/11_detail_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Fill the free rows with decap and filler cells
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# Write the database, netlist and DEF that sign-off and the GDS merge read
+write_stage $build/final.odb
+write_verilog $build/final.v
+write_def $build/final.def
+
+# Report timing on extracted wires at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+report_stage final ""
+report_clock_tree final
