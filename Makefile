@@ -20,8 +20,9 @@ RTL_FILES := $(ROOT)/rtl/vqm_pkg.sv $(filter-out $(ROOT)/rtl/vqm_pkg.sv,$(sort $
 # command line: DFFHQx4 is added because it has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# A stage that fails leaves no database behind
+# A stage that fails leaves no database behind, and no intermediate result is removed
 .DELETE_ON_ERROR:
+.SECONDARY:
 
 .PHONY: help clean-lane clean-top ci-lane check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-test
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-global-place lane-scan-chains lane-repair lane-place

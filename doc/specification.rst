@@ -481,7 +481,8 @@ Uncertainty is 30 ps for setup and 8 ps for hold on every clock. ``scan_en`` is 
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in the core domain, whose
 flops are the only ones with an asynchronous reset. The synchronizer drives a reset register in the top, which
-drives each unit and, through one more register, each lane. Every other flop has a synchronous reset or none
+drives each unit and, through one more register, each lane. The two lanes' registers are equal, so synthesis keeps
+one of them for both lanes. Every other flop has a synchronous reset or none
 (data registers). ``hresetn`` is already synchronous to ``hclk`` and is the AHB logic's synchronous reset directly.
 
 The minimum low time of ``rst_n`` is 8 ns. It covers the synchronizer, the two reset registers and one more
@@ -563,9 +564,25 @@ leave from its west edge and its fidelity terms from its east edge. Memories lie
 least 14 um of rows, since shorter rows get no tap.
 
 The outline is sized so that the standard cells of both levels and all macros fill 52% of the top's core, on a 1.6:1
-rectangle. With the placed areas of the first placement (4,640 um2 of cells a lane, 5,320 um2 at the top, 18,960 um2
-of memories, and 15% allowed for growth until routing), the core is 322.7 x 201.7 um and the die 324.9 x 203.9 um.
-A lane is 190.3 x 85.3 um. The outline is fixed at RTL freeze from the areas after repair.
+rectangle, and it was fixed at RTL freeze from the areas after electrical repair (runs top-place-6 and lane-place-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - area after repair
+     - um2
+   * - top's own standard cells
+     - 5,320
+   * - standard cells of one lane (two copies)
+     - 4,675
+   * - 16 memories
+     - 18,961
+   * - total
+     - 33,630
+
+At 52% that is 64,674 um2 of core. The core is 745 rows of 0.27 um by 5,960 sites of 0.054 um, 321.84 x 201.15 um
+(51.95% filled), and the die adds 1.08 um on each side, 324.00 x 203.31 um. A lane is 190.30 x 85.32 um.
 
 Scan
 ----
@@ -589,9 +606,38 @@ The memories' clock pins arrive about 25 ps before their registers, which eases 
 and costs their read paths nothing. That offset is part of the skew, so the 80 ps are shared as 20 ps among the
 lane's registers, 20 ps among the top's registers, 15 ps between the levels and 25 ps for the memory offset.
 
+Each level's tree is built in the same way (``flow/cts.tcl``):
+
+1. A clock gate that synthesis infers inside a gated group is moved onto the group's own clock, and the group's
+   enable is ANDed into its own. Both latches open in the same phase of the same clock, so the gated clock keeps
+   exactly its pulses, and every register sits one gate below the root.
+2. The memory and lane clock pins are taken off the clock nets, and the tree builder builds the registers' tree
+   below the root and below every gate (BUFx8 to BUFx16f, clusters of 10 sinks within 30 um, wires estimated on
+   M6 and routed on M5 to M7).
+3. The root buffer is moved next to the clock pin, since the port's own driver (BUFx2) cannot drive the long
+   wire to the middle of the first level's loads.
+4. At the top, both lanes' clock pins are fed from one BUFx16f beside the clock pin. Where the lanes' registers
+   would still arrive after the top's, the top's root is delayed by buffers to meet them, and otherwise the lane
+   pins are delayed.
+5. Each memory's clock pin is hung on the ungated tree, at the nearest net that arrives early enough, through as
+   many BUFx4f as bring it to the registers' mean arrival less 25 ps.
+
+The tree builder balances the gated groups against each other only coarsely, and each group spans its level, so
+the lane misses its 200 ps budget and its skew share (runs/lane-cts-1.rst). The cross-level check
+(``make clock-levels``) measures insertion and skew on the routed levels.
+
 Power
 -----
 
 The static drop limit of 3% per rail is shared as 2.4% for the top and 0.6% for the lane, since their drops add.
 Memory power is each 256x128 macro's Liberty figure (about 3.4 mW at full rate) plus 0.64 mW, to reach its 4 mW
 estimate, and each 256x64 macro's Liberty figure as it stands, which is above its 2.5 mW estimate.
+
+Both levels have M1 and M2 rails and M5, M6 and M7 straps. The lane's supply pins are its M7 straps, and the
+lane is fed over all of them. The top adds M8 and M9 straps at a 20 um pitch, and its M8 straps join the lanes'
+M7 pins from above.
+
+The top is fed at the chip's flip-chip bumps, which stand on a 40 um grid centred on the die, VDD and VSS
+alternating as on a checkerboard (8 columns by 5 rows on this die). Each bump is modelled as a 16 um square pad.
+Every M9 strap of the bump's own net that crosses the pad gets a feed point every 4 um along it, inside the pad.
+``make power-sources`` writes these points into ``signoff/murau_vqm_bumps.toml`` from the top's grid.

@@ -188,29 +188,34 @@ proc pin_center {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Clock a macro pin at a target arrival: tap the nearest tree net that arrives early enough, then add
-# buffers beside the pin until the arrival is within half a stage of the target
+# Clock a macro pin at a target arrival: tap the tree next to the nearest gate or tree buffer whose clock pin
+# arrives early enough, then add buffers beside the pin until the arrival is within half a stage of the target.
+# The port's own net is never tapped, since its driver is the port's.
 proc clock_macro_pin {iterm net target} {
   set inst [$iterm getInst]
   lassign [pin_center $iterm] px py
-  set best ""
+  set candidates {}
   foreach candidate [tree_nets $net] {
-    set driver [$candidate getFirstOutput]
-    if {$driver eq "NULL"} {
-      set arrival 0.0
-      set box [[lindex [[lindex [$candidate getBTerms] 0] getBPins] 0] getBBox]
-      set dx [expr {[$box xMin] - $px}]
-      set dy [expr {[$box yMin] - $py}]
-    } else {
-      set arrival [pin_arrival $driver]
-      lassign [[$driver getInst] getLocation] x y
-      set dx [expr {$x - $px}]
-      set dy [expr {$y - $py}]
+    if {[$candidate getFirstOutput] eq "NULL"} {
+      continue
     }
-    set distance [expr {abs($dx) + abs($dy)}]
-    if {$arrival < $target - 10.0 && ($best eq "" || $distance < $best_distance)} {
+    foreach load [$candidate getITerms] {
+      set master [[$load getInst] getMaster]
+      if {![$load isInputSignal] || [$master isBlock] || ![regexp {^(ICG|BUF)} [$master getName]]} {
+        continue
+      }
+      lassign [[$load getInst] getLocation] x y
+      lappend candidates [list [expr {abs($x - $px) + abs($y - $py)}] $load $candidate]
+    }
+  }
+
+  # Take the nearest that arrives early enough, timing them nearest first
+  set best ""
+  foreach entry [lsort -integer -index 0 $candidates] {
+    lassign $entry best_distance load candidate
+    if {[pin_arrival $load] < $target - 10.0} {
       set best $candidate
-      set best_distance $distance
+      break
     }
   }
   if {$best eq ""} {

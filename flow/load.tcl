@@ -77,14 +77,14 @@ proc read_constraints {args} {
 
 # Remove the tie cells, buffers and inverters that drive nothing, and nets left with no connection
 # The scan edits leave them behind where a port or pin moves to a new net. A net that keeps the name of a port
-# would also be written as that port, with two drivers.
+# would also be written as that port, with two drivers. The tree builder's dummy loads stay.
 proc remove_idle_cells {} {
   set block [ord::get_db_block]
   set removed 1
   while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]} {
         continue
       }
       set idle 1
@@ -203,7 +203,7 @@ proc report_stage {stage {parasitics -placement}} {
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {![string match TAPCELL* [$master getName]]} {
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       set cell_area [expr {$cell_area + $area}]
       incr cells
       if {[string match *_SL [$master getName]]} {
@@ -290,7 +290,7 @@ proc report_clock_tree {stage} {
   global build
   set lines [list "stage $stage"]
   dict for {clock pins} [::clock_arrival::latencies] {
-    foreach corner {slow fast} {
+    foreach corner [dict keys [lindex $pins 1]] {
       set times [lmap {pin corners} $pins {expr {1e12 * [dict get $corners $corner]}}]
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
       set low [tcl::mathfunc::min {*}$times]

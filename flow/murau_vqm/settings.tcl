@@ -84,5 +84,10 @@ set clock_enable_and AND2x2_ASAP7_75t_L
 set routing_adjustment 0.25
 
 # Fill
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Rows of both flavours need their own fillers, so each cell is listed in LVT and SLVT.
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

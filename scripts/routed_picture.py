@@ -1,0 +1,40 @@
+# Routed layout picture from a GDS
+#
+# Usage: python routed_picture.py GDS PNG LYP [WIDTH]
+# Draws a level's final GDS with the kit's layer colours, showing the signal metals M2 to M7 and the macros'
+# outlines, so that the routing density and the macro placement can be seen at once.
+
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+gds_file, png_file, lyp_file = sys.argv[1:4]
+width = int(sys.argv[4]) if len(sys.argv) > 4 else 1200
+
+# Load the layout with the kit's layer properties
+print(f"routed_picture: reading {gds_file}")
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+index = view.load_layout(gds_file, False)
+view.load_layer_props(lyp_file)
+view.max_hier()
+
+# Keep the signal metals and the boundary, and hide everything below M2 and the power layers above M7
+shown = re.compile(r"\bM[2-7] drawing|boundary", re.I)
+layers = view.begin_layers()
+while not layers.at_end():
+    node = layers.current()
+    node.visible = bool(shown.search(node.name or ""))
+    view.set_layer_properties(layers, node)
+    layers.next()
+
+# Draw the whole die into the picture
+view.zoom_fit()
+box = view.layout(index).top_cell().dbbox()
+height = int(width * box.height() / box.width())
+view.save_image(png_file, width, height)
+print(f"routed_picture: wrote {png_file} ({width} x {height})")
