@@ -22,7 +22,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # A stage that fails leaves no database behind, and no intermediate result is removed
 .DELETE_ON_ERROR:
-.SECONDARY:
+.NOTINTERMEDIATE:
 
 .PHONY: help clean-lane clean-top ci-lane check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-test
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-global-place lane-scan-chains lane-repair lane-place
@@ -107,11 +107,12 @@ $(BUILD)/%/10_global_route.odb: $(BUILD)/%/9_cts.odb $(BUILD)/stamps/%/global_ro
 $(BUILD)/%/11_detail_route.odb: $(BUILD)/%/10_global_route.odb $(BUILD)/stamps/%/detail_route
 	$(call STAGE,$*,flow/detail_route.tcl)
 
-$(BUILD)/%/final.odb: $(BUILD)/%/11_detail_route.odb $(BUILD)/stamps/%/final
-	$(call STAGE,$*,flow/final.tcl)
-
-$(BUILD)/%/final.v $(BUILD)/%/final.def $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
-	@test -f $@
+define FINAL_RULES
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef &: \
+	$(BUILD)/$(1)/11_detail_route.odb $(BUILD)/stamps/$(1)/final
+	$$(call STAGE,$(1),flow/final.tcl)
+endef
+$(foreach level,vqm_lane murau_vqm,$(eval $(call FINAL_RULES,$(level))))
 
 # GDS, merged by KLayout from the final DEF and the cells' and blocks' GDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -48,7 +48,7 @@ while {$nested} {
       continue
     }
     set outer [$driver getInst]
-    set name [string map {/ _ . _ [ _ ] _} [$inst getName]]
+    set name [string map {/ _ . _ [ _ ] _ \\ {}} [$inst getName]]
     set gate [odb::dbInst_create $block $and_master ${name}_enable_and]
     set enable [odb::dbNet_create $block ${name}_enable]
     [$gate findITerm A] connect [pin_net $outer ENA]
@@ -167,11 +167,11 @@ proc tree_nets {net} {
     foreach current $nets {
       foreach iterm [$current getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni [concat $::clock_buffers $::clock_root_buffer]} {
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
           continue
         }
         foreach pin [$inst getITerms] {
-          if {[$pin isOutputSignal]} {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
             lappend next [$pin getNet]
           }
         }
@@ -231,7 +231,7 @@ proc clock_macro_pin {iterm net target} {
   set arrival [pin_arrival $iterm]
   set needed [expr {int(($target - $arrival) / $::clock_stage_ps)}]
   while {$arrival < $target - $::clock_stage_ps / 2} {
-    set name [string map {/ _ . _ [ _ ] _} [$inst getName]]_clock_delay_$count
+    set name [string map {/ _ . _ [ _ ] _ \\ {}} [$inst getName]]_clock_delay_$count
     insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
       -location [list [expr {($px + $side * 3000) / 1000.0}] [expr {$py / 1000.0}]] -buffer_name $name -net_name ${name}_net
     incr count

@@ -329,7 +329,7 @@ proc standard_cell_area {block} {
     set size [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $size}]
-    } elseif {![string match TAPCELL* [$master getName]]} {
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       set area [expr {$area + $size}]
     }
   }

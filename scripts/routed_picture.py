@@ -34,7 +34,7 @@ while not layers.at_end():
 
 # Draw the whole die into the picture
 view.zoom_fit()
-box = view.layout(index).top_cell().dbbox()
+box = view.cellview(index).layout().top_cell().dbbox()
 height = int(width * box.height() / box.width())
 view.save_image(png_file, width, height)
 print(f"routed_picture: wrote {png_file} ({width} x {height})")
