@@ -93,6 +93,17 @@ Causes of the misses
 - ``ir``: the lane's grid (M5 and M6 at 5.4 um, M7 at 10.8 um) drops 1.06%, against its 0.6% share. Its worst
   point lies between M7 straps beside a clock buffer of the filter.
 - ``slack``: 26 endpoints in the horizontal filter miss setup, and 6 scan-in paths miss hold by up to 6.5 ps.
-  The timing ECO stage (``make vqm_lane-eco``) repairs them on the routed database.
+  A timing ECO on the routed database, timed with sign-off's own SPEF files, read the same slack as sign-off
+  (-37.9 and -6.5 ps) but stopped in its first repair pass, with and without rebuffering:
+
+  .. code-block:: text
+
+     [ERROR RSZ-0074] Failed to build tree from global routes for pin
+     'u_moments/u_divider/saturate\[10\]$_DFF_P_/QN' and net 'u_moments/u_divider/_00835_' at grid
+     (187245, 59565): found route to 1 pins, expected 3
+
+  ``global_route -start_incremental`` ahead of the repair makes the resizer rebuild changed nets from the
+  routed database's guides, which are incomplete after detailed routing. The ECO stage is therefore not part of
+  the flow yet, and the misses stand.
 
 The ``record`` item fails because ``runs/signoff.csv`` has no row until a run is recorded with ``--record``.
