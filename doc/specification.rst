@@ -641,3 +641,9 @@ The top is fed at the chip's flip-chip bumps, which stand on a 40 um grid centre
 alternating as on a checkerboard (8 columns by 5 rows on this die). Each bump is modelled as a 16 um square pad.
 Every M9 strap of the bump's own net that crosses the pad gets a feed point every 4 um along it, inside the pad.
 ``make power-sources`` writes these points into ``signoff/murau_vqm_bumps.toml`` from the top's grid.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 34597cd, together with the outline in the Floorplan section. After freeze, an RTL
+change needs a reason from a report, a review or a failing test, and the commit that makes it names that reason.

@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow or of a sign-off check that decided something. Slack is setup at the slow corner
-(SS, 0.63 V, 100 C) with ideal clocks, 30 ps of uncertainty and 5% derates, hold at the fast corner, both from the
-flow's own reports. Area counts standard cells only. The records beside this file give the cause and the fix.
+(SS, 0.63 V, 100 C) with 30 ps of uncertainty and 5% derates, hold at the fast corner. Rows up to placement use
+ideal clocks and the flow's own reports; clock-tree and global-route rows use propagated clocks and estimated
+wires; sign-off rows come from ``signoff`` on the extracted layout. TNS is in ns. Area counts standard cells
+only. The records beside this file give the cause and the fix.
 
 .. list-table::
    :header-rows: 1
@@ -135,6 +137,42 @@ flow's own reports. Area counts standard cells only. The records beside this fil
      - not routed
      - 35,886
      - 5,320
+   * - ``top-place-7``
+     - detailed placement, outline fixed
+     - -14
+     - -1.1
+     - -17
+     - 0
+     - not routed
+     - 36,149
+     - 5,354
+   * - ``lane-cts-1``
+     - clock tree
+     - -25
+     - -0.21
+     - -4
+     -
+     - not routed
+     - 36,197
+     - 5,105
+   * - ``lane-route-1`` global route
+     - global route
+     - -73
+     - -1.6
+     - -1
+     - 0
+     -
+     - 37,511
+     - 5,205
+   * - ``lane-route-1`` sign-off
+     - GDS, whole sign-off
+     - -38
+     - -0.43
+     - -6.5
+     - 0
+     - 0
+     - 37,482
+     - 5,203
    * - ``ci-lane``
      - scan stitching (global placement)
      - -24
@@ -150,3 +188,6 @@ Blank cells were not recorded for that run. Records:
 - ``synthesis-1.rst``: first cell counts, and why ``LANES`` stays 2
 - ``placement-1.rst``: the lane and the top through placement
 - ``mutants-1.rst``: the top's mutants and the testbench checks that they called for
+- ``coverage-1.rst``: line and branch coverage of both levels, and the runs widened to reach the last points
+- ``lane-cts-1.rst``: the lane's clock tree, nested gates flattened and the root moved to the pin
+- ``lane-route-1.rst``: the lane's routing, GDS and first whole sign-off
