@@ -17,13 +17,15 @@ global_route -congestion_report_file $build/reports/10_global_route_congestion.r
 estimate_parasitics -global_routing
 
 # Repair slew and timing with the routed wires, then legalize and reroute what moved
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/10_global_route_congestion_repair.rpt
-global_connect
+if {$route_repair} {
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_passes 10
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/10_global_route_congestion_repair.rpt
+  global_connect
+}
 
 check_placement -verbose
 check_macros

@@ -82,6 +82,9 @@ set clock_enable_and AND2x2_ASAP7_75t_L
 
 # Routing
 set routing_adjustment 0.25
+# Repair after global routing is left out at the top. Its hold repair legalized the placement after every
+# pair of buffers and had not ended after an hour, so the top is repaired at the clock tree only.
+set route_repair 0
 
 # Fill
 # Rows of both flavours need their own fillers, so each cell is listed in LVT and SLVT.
