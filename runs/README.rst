@@ -173,6 +173,24 @@ only. The records beside this file give the cause and the fix.
      - 0
      - 37,482
      - 5,203
+   * - ``top-route-1`` clock tree
+     - clock tree
+     - -383
+     - -38
+     - 5
+     -
+     - not routed
+     - 44,999
+     - 6,261
+   * - ``top-route-1`` global route
+     - global route, no repair
+     - -347
+     - -44
+     - -42
+     - 0
+     -
+     - 44,999
+     - 6,261
    * - ``ci-lane``
      - scan stitching (global placement)
      - -24
@@ -192,3 +210,4 @@ Blank cells were not recorded for that run. Records:
 - ``freeze-1.rst``: the RTL freeze and the outline that the areas after repair give
 - ``lane-cts-1.rst``: the lane's clock tree, nested gates flattened and the root moved to the pin
 - ``lane-route-1.rst``: the lane's routing, GDS and first whole sign-off
+- ``top-route-1.rst``: the top's clock tree and global routing
