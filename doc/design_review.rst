@@ -73,14 +73,16 @@ cases (S1 to S5) came from a later reading of the plan and the requirements. The
      - medium
      - Lane 200 ps, top to each lane pin at most 120 ps, top registers balanced near 320 ps, and every gated net
        listed for the tree builder. The skew split is revised by S5.
-     - the project's cross-level insertion and skew script on every routed run (not built yet)
+     - ``make clock-levels`` on every routed run (built, not yet run on both routed levels; the lane alone reads
+       175 ps mean and 211 ps latest at the slow corner in lane-route-1)
    * - R9
      - The memories' Liberty already carries about 3.4 mW at full rate, so adding 4 mW counts them twice, and the top
        holds most of the drop on a 40 um bump grid.
      - medium
      - 0.64 mW added to each 256x128 memory, the 256x64's Liberty figure as it stands, bumps modelled over their pads,
        and the drop split 2.4% top and 0.6% lane.
-     - ``ir`` at each level and the project's script that adds the levels' drops (not built yet)
+     - ``ir`` at each level (lane 1.06% in lane-route-1, open) and ``make levels-figures``, which adds the levels'
+       drops (built, not yet run on both levels)
    * - R10
      - Twelve parallel log2 converters would take 7,000 to 11,000 cells, and each memory input needs about five hold
        buffers, which the outline estimate left out.
@@ -124,4 +126,4 @@ cases (S1 to S5) came from a later reading of the plan and the requirements. The
      - medium
      - Skew shared again with the memory offset included: 20 ps lane registers, 20 ps top registers, 15 ps between
        levels, 25 ps memory offset.
-     - the cross-level insertion and skew script (not built yet)
+     - ``make clock-levels`` (built, not yet run on both routed levels)
