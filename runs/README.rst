@@ -191,6 +191,15 @@ only. The records beside this file give the cause and the fix.
      -
      - 44,999
      - 6,261
+   * - ``top-route-1`` detailed route
+     - detailed route, not finished
+     -
+     -
+     -
+     -
+     - 3 after 13 passes
+     - 44,999
+     - 6,261
    * - ``ci-lane``
      - scan stitching (global placement)
      - -24

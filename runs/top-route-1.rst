@@ -59,3 +59,11 @@ the AHB clock's. Sign-off holds ``scan_en`` constant in each mode. The real miss
 
 The detail-loss unit's slot decode (36 levels) and the totals' 40-bit accumulate are RTL changes for the next pass,
 with this report as their reason.
+
+Detailed routing at 14 threads took 37 minutes for its first pass and then converged to 3 markers, where it still
+stood after 13 passes when this record was written. It had not finished, so the top has no final database, GDS or
+sign-off run from this pass.
+
+.. code-block:: text
+
+   Number of violations = 9821, 1040, 569, 12, 3, 3, 3, 3, 3, 3, 3, 3, 3
