@@ -582,7 +582,8 @@ rectangle, and it was fixed at RTL freeze from the areas after electrical repair
      - 33,630
 
 At 52% that is 64,674 um2 of core. The core is 745 rows of 0.27 um by 5,960 sites of 0.054 um, 321.84 x 201.15 um
-(51.95% filled), and the die adds 1.08 um on each side, 324.00 x 203.31 um. A lane is 190.30 x 85.32 um.
+(51.95% filled), and the die adds 1.08 um on each side, 324.00 x 203.31 um. A lane's core is fixed likewise at
+312 rows by 3,504 sites, 189.216 x 84.24 um, and its die is 190.296 x 85.32 um.
 
 Scan
 ----
@@ -611,20 +612,24 @@ Each level's tree is built in the same way (``flow/cts.tcl``):
 1. A clock gate that synthesis infers inside a gated group is moved onto the group's own clock, and the group's
    enable is ANDed into its own. Both latches open in the same phase of the same clock, so the gated clock keeps
    exactly its pulses, and every register sits one gate below the root.
-2. The memory and lane clock pins are taken off the clock nets, and the tree builder builds the registers' tree
-   below the root and below every gate (BUFx8 to BUFx16f, clusters of 10 sinks within 30 um, wires estimated on
-   M6 and routed on M5 to M7).
-3. The root buffer is moved next to the clock pin, since the port's own driver (BUFx2) cannot drive the long
+2. In the lane, each clock gate is copied so that every copy clocks the registers of one 40 um square and stands
+   at their middle. The copies share the gate's clock and enable, so each gated clock keeps its pulses, and no
+   gated subtree spans the lane.
+3. The memory and lane clock pins are taken off the clock nets, and the tree builder builds the registers' tree
+   below the root and below every gate (BUFx8 to BUFx16f, clusters of 10 sinks within 20 um in the lane and 30 um
+   at the top, wires estimated on M6 and routed on M5 to M7).
+4. The root buffer is moved next to the clock pin, since the port's own driver (BUFx2) cannot drive the long
    wire to the middle of the first level's loads.
-4. At the top, both lanes' clock pins are fed from one BUFx16f beside the clock pin. Where the lanes' registers
+5. At the top, both lanes' clock pins are fed from one BUFx16f beside the clock pin. Where the lanes' registers
    would still arrive after the top's, the top's root is delayed by buffers to meet them, and otherwise the lane
    pins are delayed.
-5. Each memory's clock pin is hung on the ungated tree, at the nearest net that arrives early enough, through as
+6. Each memory's clock pin is hung on the ungated tree, at the nearest net that arrives early enough, through as
    many BUFx4f as bring it to the registers' mean arrival less 25 ps.
 
-The tree builder balances the gated groups against each other only coarsely, and each group spans its level, so
-the lane misses its 200 ps budget and its skew share (runs/lane-cts-1.rst). The cross-level check
-(``make clock-levels``) measures insertion and skew on the routed levels.
+The tree builder balances the gated groups against each other only coarsely. In the lane, where each group
+spanned the level, splitting the gates took the registers' spread at the slow corner from 98 to 72 ps and their
+mean arrival from 296 to 263 ps (runs/lane-cts-1.rst and lane-route-2.rst). The top's gates are not split yet. The
+cross-level check (``make clock-levels``) measures insertion and skew on the routed levels.
 
 Power
 -----
@@ -633,8 +638,9 @@ The static drop limit of 3% per rail is shared as 2.4% for the top and 0.6% for 
 Memory power is each 256x128 macro's Liberty figure (about 3.4 mW at full rate) plus 0.64 mW, to reach its 4 mW
 estimate, and each 256x64 macro's Liberty figure as it stands, which is above its 2.5 mW estimate.
 
-Both levels have M1 and M2 rails and M5, M6 and M7 straps. The lane's supply pins are its M7 straps, and the
-lane is fed over all of them. The top adds M8 and M9 straps at a 20 um pitch, and its M8 straps join the lanes'
+Both levels have M1 and M2 rails and M5, M6 and M7 straps, at pitches of 5.4, 5.4 and 10.8 um at the top and
+2.7, 5.4 and 10.8 um in the lane, whose cells draw more power for their area. The lane's supply pins are its M7
+straps, and the lane is fed over all of them. The top adds M8 and M9 straps at a 20 um pitch, and its M8 straps join the lanes'
 M7 pins from above.
 
 The top is fed at the chip's flip-chip bumps, which stand on a 40 um grid centred on the die, VDD and VSS

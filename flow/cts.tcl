@@ -64,6 +64,78 @@ while {$nested} {
   }
 }
 puts "Flattened $flattened nested clock gates"
+
+# Split clock gates by region
+# A gate whose registers spread over the level is one sink for the builder, far from most of its registers, and
+# its own subtree is then deep and unbalanced against the others. Each gate is copied so that every copy clocks
+# the registers of one square of $gate_region um and stands at their middle; the copies share the gate's clock
+# and enable, so each gated clock keeps its pulses.
+proc split_clock_gates {region} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {round($region * $dbu)}]
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+
+    # Group the loads by square
+    set groups [dict create]
+    foreach load [[pin_net $inst GCLK] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [[$load getInst] getLocation] x y
+      dict lappend groups "[expr {$x / $step}] [expr {$y / $step}]" $load
+    }
+
+    # The gate keeps the first square; each other square gets a copy
+    set name [string map {/ _ . _ [ _ ] _ \\ {}} [$inst getName]]
+    set index 0
+    dict for {square loads} $groups {
+      if {$index == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] ${name}_split_$index]
+        set gated [odb::dbNet_create $block ${name}_split_${index}_gclk]
+        foreach iterm [$inst getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          if {$pin eq "GCLK"} {
+            [$gate findITerm GCLK] connect $gated
+          } elseif {[$iterm getNet] ne "NULL"} {
+            [$gate findITerm $pin] connect [$iterm getNet]
+          }
+        }
+        foreach load $loads {
+          $load connect $gated
+        }
+        incr copies
+      }
+
+      # Stand at the middle of the square's loads
+      set sx 0
+      set sy 0
+      foreach load $loads {
+        lassign [[$load getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+      }
+      $gate setLocation [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]
+      $gate setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts "Split clock gates into $copies more copies"
+}
+if {[info exists gate_region]} {
+  split_clock_gates $gate_region
+
+  # Buffer the enables, which now reach several copies, and put the copies on legal sites
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+}
 global_connect
 
 # Remove the buffers that placement and repair put on clock nets, so that the tree builder starts from bare nets
@@ -306,7 +378,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup, then hold with a margin for the top's view of the lane
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 global_connect

@@ -19,7 +19,7 @@ estimate_parasitics -global_routing
 # Repair slew and timing with the routed wires, then legalize and reroute what moved
 if {$route_repair} {
   repair_design
-  repair_timing -setup -repair_tns 100 -max_passes 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
   global_route -start_incremental
   detailed_placement

@@ -78,6 +78,7 @@ set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_stage_ps 18.0
 set sram_clock_lead 25.0
 set hold_margin 10.0
+set setup_margin 0.0
 set clock_enable_and AND2x2_ASAP7_75t_L
 
 # Routing
@@ -85,6 +86,9 @@ set routing_adjustment 0.25
 # Repair after global routing is left out at the top. Its hold repair legalized the placement after every
 # pair of buffers and had not ended after an hour, so the top is repaired at the clock tree only.
 set route_repair 0
+# The router reached 3 markers in its fifth pass and held them for twenty more, about a minute each:
+# stop after 24 passes and leave what is left to the drc check.
+set route_passes 24
 
 # Fill
 # Rows of both flavours need their own fillers, so each cell is listed in LVT and SLVT.

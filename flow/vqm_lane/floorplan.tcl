@@ -33,6 +33,11 @@ foreach {gap orientation} $macro_columns {
 }
 set width [expr {max($width, $span + [lindex $macro_columns 0])}]
 set width [expr {ceil($width / $site_width / 4) * 4 * $site_width}]
+
+# A fixed outline wins, so that the top keeps the lane's view
+if {[info exists core_sites]} {
+  set width [expr {$core_sites * $site_width}]
+}
 puts [format "Cells %.0f um2, macros %.0f um2: core %.3f x %.3f um" $cell_area $macro_area $width $height]
 
 # Lay out the rows and tracks
