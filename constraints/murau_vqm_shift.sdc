@@ -33,6 +33,16 @@ set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
 set_output_delay {*}$ahb_outside -max 2000 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 
+# Core reset in
+# rst_n is asynchronous and only enters the reset synchronizer: bound it to one shift period, with no removal check.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# AHB requests into the core's register bus
+# These D inputs are not selected while scan_en is high, and in functional mode they are the synchronized
+# crossing whose hold check is dropped there too. The chains' SI paths between the trees keep their hold check.
+set_false_path -hold -from [get_clocks shift_hclk] -to [get_pins {u_regbus/rb_wdata*/D u_regbus/rb_addr*/D u_regbus/rb_write*/D u_regbus/u_request_sync/first_stage*/D}]
+
 # Derate cells and wires by 5% for on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
