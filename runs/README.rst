@@ -209,6 +209,24 @@ only. The records beside this file give the cause and the fix.
      - not routed
      - 
      - 
+   * - ``lane-route-2``
+     - sign-off, whole
+     - +14.1
+     - 0
+     - +7.0
+     - 0
+     - 0 markers
+     - 38,357
+     - 5,298
+   * - ``top-route-1`` final
+     - sign-off, whole
+     - -112.1
+     - -4.87
+     - -40.3
+     - 0
+     - 3 markers
+     - 44,998
+     - 6,261
 
 Blank cells were not recorded for that run. Records:
 
@@ -219,4 +237,5 @@ Blank cells were not recorded for that run. Records:
 - ``freeze-1.rst``: the RTL freeze and the outline that the areas after repair give
 - ``lane-cts-1.rst``: the lane's clock tree, nested gates flattened and the root moved to the pin
 - ``lane-route-1.rst``: the lane's routing, GDS and first whole sign-off
-- ``top-route-1.rst``: the top's clock tree and global routing
+- ``top-route-1.rst``: the top's clock tree, routing, GDS and whole sign-off, with the project's own checks
+- ``lane-route-2.rst``: the lane from the frozen RTL, with split clock gates and denser M5, and its whole sign-off

@@ -61,9 +61,94 @@ The detail-loss unit's slot decode (36 levels) and the totals' 40-bit accumulate
 with this report as their reason.
 
 Detailed routing at 14 threads took 37 minutes for its first pass and then converged to 3 markers, where it still
-stood after 13 passes when this record was written. It had not finished, so the top has no final database, GDS or
-sign-off run from this pass.
+stood after 13 passes when the session that ran it ended. The stage now stops after 24 passes
+(``route_passes``), and the second run, at 10 threads, ended in 91 minutes with the same 3 markers, each an M4
+spacing between a memory's read-data pin wire and the memory itself:
 
 .. code-block:: text
 
-   Number of violations = 9821, 1040, 569, 12, 3, 3, 3, 3, 3, 3, 3, 3, 3
+   Number of violations = 9821, 1040, 569, 12, 3, 3, ... (24 passes)
+   violation type: Metal Spacing  srcs: net:u_dlm/haar0_read_data\[0\] inst:u_dlm/u_haar_row1/u_macro  on Layer M4
+   violation type: Metal Spacing  srcs: net:u_dlm/row_read_data\[128\] inst:u_dlm/u_band_row1/u_macro on Layer M4
+   violation type: Metal Spacing  srcs: net:u_dlm/row_read_data\[64\] inst:u_dlm/u_band_row2/u_macro  on Layer M4
+
+The final stage then filled the rows and wrote the netlist and parasitics (flow figures, slow corner with
+``scan_en`` free):
+
+.. code-block:: text
+
+   stage final
+   setup_wns_ps -99.8   setup_tns_ps -4720.5   hold_worst_slack_ps -34.4   cells 44998   slvt_pct 13.6
+
+First sign-off run
+------------------
+
+A first run of every layout check (``--only`` without the function checks) used the lane views of lane-route-1,
+which the top was built on, while the lane was routed again. It found four faults of the project's own
+configuration, each fixed before the whole run:
+
+- ``crossings``: 84 crossings with no entry. The top's configuration now lists the request and acknowledge
+  synchronizers, the two resets, the address, data and response words that they qualify, and the scan path into
+  ``u_lane0``; the check then passed 8 of 8.
+- ``structure``: 23 unread inputs, all of which the interface ignores (``haddr[1:0]``, ``hsize``, ``htrans[0]``, the
+  unused bits of the pixel pair and of ``tuser``, ``s_axis_prev_tlast``, and ``tuser[8]``, since a stripe starts on
+  the pair after an eos). They are listed, and the check passed 7 of 7.
+- ``slack`` in shift mode: hold -196.7 ps on 45 register-bus D pins fed from the AHB domain, and removal -24.9 ps
+  at the reset synchronizer from ``rst_n``. The shift constraints now bound ``rst_n`` as the functional ones do and
+  drop hold on those 45 D pins, which ``scan_en`` deselects; the chains' SI paths between the trees keep theirs.
+- ``equiv`` and ``rtl``: the lanes' ``scan_in`` pins differ from the RTL, which chains ``scan_in`` through
+  ``u_lane0`` and ``u_lane1`` to ``scan_out``, while the stitching puts the lanes at the end of each chain. The
+  ``[[inserted]]`` entry names ports only, so this stands until the stitching puts the lanes first, as the RTL
+  does (next pass).
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/murau_vqm.toml -j 8 --record`` then ran on the same layout, with its GDS merged again with
+the lane of lane-route-2 and that lane's views. The top was not built again on them, so its routing still follows
+the older lane abstract.
+
+.. code-block:: text
+
+   FAIL  slack     setup/func/SS -112.1 ps (96 endpoints), hold/func/FF -40.3 ps (98 endpoints)
+   FAIL  clocks    port_skew/func/SS 85.3 ps (at most 41.65); slew 143.5 ps at u_totals/moving CLK
+   FAIL  electrical  slew 374 ps at clone_1_u_temporal/u_prefetch/_2884_/SE, 371 ps at clkbuf_leaf_14_clk/A
+   FAIL  lvs       1 short: net5672 to the inside of u_lane0
+   FAIL  macros    lef/vqm_lane: 11 differences from the LEF that the layout was made with (obstructions)
+   FAIL  routing   3 router markers (M4 spacing at three memories' read-data pins)
+   FAIL  equiv, rtl  8 lane scan_in pins; rtl also 240 totals registers unpaired
+   FAIL  levels    vqm_lane: its own run does not pass
+   PASS  ir (VDD 2.39%, share 2.4%), drc, gatesim, bench, coverage, crossings, structure, sdc, power, ...
+   OPEN  mutants   25 of 30
+   SIGNOFF FAIL murau_vqm (not signed off): 19 passed
+
+The short and the obstruction differences have one cause: the top read the lane's abstract at its floorplan, from
+the lane's global route, and the current lane's shapes reach 0.18 um further north. An M2 wire of the top at
+y 86.355 um, inside the lane's die but outside the old obstruction, touches them. The next pass builds the top on
+the current lane views, with an abstract whose obstructions cover the whole die.
+
+The project's own checks on these two runs:
+
+.. code-block:: text
+
+   PASS levels_figures utilization 55.3% of 321.8 x 201.2 um, SLVT 15.2%, drop 2.82%
+        Drop on VDD: top 2.39% + lane 0.437% = 2.82% (at most 3%)
+   PASS scan_shift_murau_vqm  chains of 1922, 1925, 1923, 1925, 1924, 1923, 1925, 1925 flops shift exactly
+   PASS xcheck
+   FAIL check_floorplan_final utilization: 55.3% of the core, target 52% +- 2
+
+The flat timing and cross-level clock scripts first stopped on 1,224 drivers without parasitics. All of them
+drive nets with no load (the tree's dummy loads, unused memory bits, unread inputs), so the scripts now count those
+apart and hold only the others to 1% of the cells.
+
+.. code-block:: text
+
+   FAIL flat_timing: func/slow setup slack -112.6 ps, hold slack -26.2 ps; func/fast hold slack -18.6 ps;
+        shift/slow hold slack -31.7 ps; shift/fast hold slack -30.6 ps
+   FAIL clock_levels: slow insertion_ps 528.8 over 350, skew_ps 228.0 over 80, top_skew_ps 193.6 over 20,
+        lane_pin_ps 217.5 over 120, lane_insertion_ps 311.3 over 200, lane_skew_ps 71.1 over 20,
+        level_offset_ps 91.9 over 15
+
+A trial of the lane's gate splitting at the top's tree (40 um squares, clusters within 20 um, judged before repair
+on the same placement) gave 87 more gates and registers at 281 to 530 ps (mean 467, spread 249 ps) against 225 to
+606 ps (mean 451, spread 381 ps). It narrows the spread but not the insertion, so the top still needs its trunk.

@@ -55,18 +55,52 @@ proc load_flat {mode corner} {
 
   # Stop when a parasitics file does not belong to its netlist
   # A net that crosses a lane's edge has parts in both levels' files and may count as partly annotated,
-  # which is let pass. Drivers without any parasitics are held to 1% of the cells, which a file from another layout
-  # or one without the clock nets exceeds.
+  # which is let pass. A driver whose net has no load (a dummy load of the tree, an unused memory bit, an unread
+  # input) has nothing to annotate and is counted apart. The other drivers without any parasitics are held to 1%
+  # of the cells, which a file from another layout or one without the clock nets exceeds.
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
-    error "the parasitic annotation report could not be read:\n$annotation"
+    error "the parasitic annotation report could not be read:\n[string range $annotation 0 2000]"
   }
+
+  # Take the names listed under the first count, up to the next count
+  set names {}
+  set reading 0
+  foreach line [split $annotation \n] {
+    set line [string trim $line]
+    if {[string match "Found *" $line]} {
+      set reading [string match "* unannotated drivers*" $line]
+      if {[string match "*partially*" $line]} {
+        set reading 0
+      }
+    } elseif {$reading && $line ne ""} {
+      lappend names $line
+    }
+  }
+  if {[llength $names] != $bare} {
+    error "the parasitic annotation report lists [llength $names] of its $bare unannotated drivers"
+  }
+  set unloaded 0
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      continue
+    }
+    if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+      incr unloaded
+    }
+  }
+  set other [expr {$bare - $unloaded}]
   set cells [llength [get_cells -hierarchical *]]
-  puts "Drivers without parasitics: $bare of $cells cells"
-  if {$bare > 0.01 * $cells} {
-    error "$bare drivers have no parasitics, so a parasitics file does not match its netlist"
+  puts "Drivers without parasitics: $other of $cells cells, and $unloaded whose nets have no load"
+  if {$other > 0.01 * $cells} {
+    error "$other drivers have no parasitics, so a parasitics file does not match its netlist"
   }
 
   # Mode constraints, with clocks propagated
