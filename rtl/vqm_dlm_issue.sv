@@ -44,7 +44,10 @@ module vqm_dlm_issue (
   logic        busy;
 
   logic [3:0]  slot_count;
-  logic [3:0]  slot_phase;
+  logic [3:0]  next_count;
+  logic [3:0]  next_phase;
+  logic [3:0]  next_slot;
+  logic [1:0]  next_level;
   logic [3:0]  slot;
 
   logic [3:0]  in_valid;
@@ -76,21 +79,31 @@ module vqm_dlm_issue (
   logic        stripe_end;
 
   // Count cycles for the slot schedule
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      slot_count <= '0;
-    end else begin
-      slot_count <= slot_count + 4'd1;
+  assign next_count = reset ? 4'd0 : slot_count + 4'd1;
+
+  // Decode the next cycle's slot ahead by the issue-to-band-row latency, so that the band-row memories see level 1
+  // on odd counts, level 2 on 0 mod 4, level 3 on 2 mod 8 and level 4 on 6 mod 16. The slot and its level are
+  // registered, since the level selects every queue's pixels and state for the Haar split.
+  assign next_phase = next_count + 4'(BAND_STAGE);
+  assign next_slot[0] = next_phase[0];
+  assign next_slot[1] = next_phase[1:0] == 2'd0;
+  assign next_slot[2] = next_phase[2:0] == 3'd2;
+  assign next_slot[3] = next_phase == 4'd6;
+
+  always_comb begin
+    next_level = 2'd0;
+    for (int n = 0; n < LEVELS; n++) begin
+      if (next_slot[n]) begin
+        next_level = 2'(n);
+      end
     end
   end
 
-  // Decode the slot ahead by the issue-to-band-row latency, so that the band-row memories see level 1 on odd
-  // counts, level 2 on 0 mod 4, level 3 on 2 mod 8 and level 4 on 6 mod 16.
-  assign slot_phase = slot_count + 4'(BAND_STAGE);
-  assign slot[0] = slot_phase[0];
-  assign slot[1] = slot_phase[1:0] == 2'd0;
-  assign slot[2] = slot_phase[2:0] == 3'd2;
-  assign slot[3] = slot_phase == 4'd6;
+  always_ff @(posedge clk) begin
+    slot_count <= next_count;
+    slot <= next_slot;
+    op_level <= next_level;
+  end
 
   // Gate the queues
   assign busy = reset | px_valid | ll_valid | ll_eos | (|pending_valid) | (|(eos_seen & ~finished));
@@ -216,16 +229,6 @@ module vqm_dlm_issue (
     end
     if (px_valid) begin
       frame_end <= px_eof;
-    end
-  end
-
-  // Select the granted level
-  always_comb begin
-    op_level = 2'd0;
-    for (int n = 0; n < LEVELS; n++) begin
-      if (slot[n]) begin
-        op_level = 2'(n);
-      end
     end
   end
 
