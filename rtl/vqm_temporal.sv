@@ -47,6 +47,7 @@ module vqm_temporal (
   logic [15:0] pin_data;
   logic [11:0] quota;
   logic [11:0] quota_next;
+  logic        prefetch_reset;
   logic [5:0]  prefetch_level;
   logic [15:0] prefetch_data;
   logic        prefetch_pop;
@@ -85,12 +86,18 @@ module vqm_temporal (
     end
   end
 
+  // Copy the reset beside the prefetch FIFO. Its clock gate's enable is timed to the gate's early clock, which the
+  // top's reset tree cannot reach in time.
+  always_ff @(posedge clk) begin
+    prefetch_reset <= rst;
+  end
+
   vqm_fifo #(
     .WIDTH (16),
     .DEPTH (FIFO_DEPTH)
   ) u_prefetch (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (prefetch_reset),
     .scan_en   (scan_en),
     .in_valid  (pin_valid),
     .in_data   (pin_data),
