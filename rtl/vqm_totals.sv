@@ -49,6 +49,9 @@ module vqm_totals
   output logic [31:0]           rb_rdata
 );
 
+  localparam int LOW_BITS = TOTAL_BITS / 2;
+  localparam int HIGH_BITS = TOTAL_BITS - LOW_BITS;
+
   // registered inputs
   logic                                lane0_valid;
   logic [TERM_BITS-1:0]                lane0_num;
@@ -63,21 +66,26 @@ module vqm_totals
   logic                                motion_term_valid;
   logic [15:0]                         motion_term_diff;
   logic [FEATURES-1:0]                 settle;
+  logic [FEATURES-1:0]                 settle_late;
   logic                                start;
   logic [7:0]                          tag;
 
-  // accumulating side
+  // accumulating side, each total as a low half, a high half and the carry into the high half
   logic [FEATURES-1:0]                 term_valid;
-  logic [FEATURES-1:0]                 adder;
-  logic [3:1]                          lane1_due;
   logic [TERM_BITS-1:0]                term_num [FEATURES];
   logic [TERM_BITS-1:0]                term_den [FEATURES];
-  logic [TOTAL_BITS-1:0]               base_num [FEATURES];
-  logic [TOTAL_BITS-1:0]               base_den [FEATURES];
-  logic [TOTAL_BITS-1:0]               sum_num [FEATURES];
-  logic [TOTAL_BITS-1:0]               sum_den [FEATURES];
-  logic [TOTAL_BITS-1:0]               acc_num [FEATURES];
-  logic [TOTAL_BITS-1:0]               acc_den [FEATURES];
+  logic [LOW_BITS-1:0]                 base_num [FEATURES];
+  logic [LOW_BITS-1:0]                 base_den [FEATURES];
+  logic [LOW_BITS:0]                   sum_num [FEATURES];
+  logic [LOW_BITS:0]                   sum_den [FEATURES];
+  logic [LOW_BITS-1:0]                 low_num [FEATURES];
+  logic [LOW_BITS-1:0]                 low_den [FEATURES];
+  logic [FEATURES-1:0]                 carry_num;
+  logic [FEATURES-1:0]                 carry_den;
+  logic [HIGH_BITS-1:0]                high_num [FEATURES];
+  logic [HIGH_BITS-1:0]                high_den [FEATURES];
+  logic [HIGH_BITS-1:0]                next_high_num [FEATURES];
+  logic [HIGH_BITS-1:0]                next_high_den [FEATURES];
   logic [FEATURES-1:0]                 open;
   logic [FEATURES-1:0]                 waiting;
   logic                                moving;
@@ -98,6 +106,7 @@ module vqm_totals
       dlm_term_valid <= 1'b0;
       motion_term_valid <= 1'b0;
       settle <= '0;
+      settle_late <= '0;
       start <= 1'b0;
     end else begin
       lane0_valid <= lane0_vif_valid;
@@ -105,6 +114,7 @@ module vqm_totals
       dlm_term_valid <= dlm_valid;
       motion_term_valid <= motion_valid;
       settle <= {settle_motion, settle_dlm, settle_vif};
+      settle_late <= settle;
       start <= frame_start;
     end
   end
@@ -152,58 +162,43 @@ module vqm_totals
     term_den[FEATURE_MOTION] = TERM_BITS'(1);
   end
 
-  // Share one adder among scales 1 to 3. It serves lane 1's term, or else the lowest of those scales that is due
-  // to move, so a scale that settles beside another scale's term moves a cycle or two later.
-  assign lane1_due = (settle[3:1] | waiting[3:1]) & open[3:1];
-
-  always_comb begin
-    adder = '0;
-    adder[0] = 1'b1;
-    adder[FEATURE_DLM] = 1'b1;
-    adder[FEATURE_MOTION] = 1'b1;
-    if (lane1_valid) begin
-      adder[3:1] = term_valid[3:1];
-    end else if (lane1_due[1]) begin
-      adder[1] = 1'b1;
-    end else if (lane1_due[2]) begin
-      adder[2] = 1'b1;
-    end else begin
-      adder[3] = 1'b1;
-    end
-  end
-
+  // Add each term to the low half of its total. Lane 1 sends one term a cycle, so scales 1 to 3 share one adder.
   always_comb begin
     for (int i = 0; i < FEATURES; i++) begin
-      base_num[i] = acc_num[i];
-      base_den[i] = acc_den[i];
+      base_num[i] = low_num[i];
+      base_den[i] = low_den[i];
     end
     base_num[1] = '0;
     base_den[1] = '0;
     for (int s = 1; s < 4; s++) begin
-      if (adder[s]) begin
-        base_num[1] |= acc_num[s];
-        base_den[1] |= acc_den[s];
+      if (lane1_scale == 2'(s)) begin
+        base_num[1] |= low_num[s];
+        base_den[1] |= low_den[s];
       end
     end
   end
 
   for (genvar i = 0; i < FEATURES; i++) begin : g_adder
-    if (i == 0 || i >= FEATURE_DLM) begin : g_own
-      assign sum_num[i] = base_num[i] + (term_valid[i] ? TOTAL_BITS'(term_num[i]) : '0);
-      assign sum_den[i] = base_den[i] + (term_valid[i] ? TOTAL_BITS'(term_den[i]) : '0);
-    end else if (i == 1) begin : g_shared
-      assign sum_num[i] = base_num[i] + (lane1_valid ? TOTAL_BITS'(lane1_num) : '0);
-      assign sum_den[i] = base_den[i] + (lane1_valid ? TOTAL_BITS'(lane1_den) : '0);
+    if (i < 2 || i >= FEATURE_DLM) begin : g_sum
+      assign sum_num[i] = (LOW_BITS + 1)'(base_num[i]) + (LOW_BITS + 1)'(term_num[i]);
+      assign sum_den[i] = (LOW_BITS + 1)'(base_den[i]) + (LOW_BITS + 1)'(term_den[i]);
     end else begin : g_alias
       assign sum_num[i] = sum_num[1];
       assign sum_den[i] = sum_den[1];
     end
   end
 
-  // Move a settled total to the fusion side at once, unless the fusion side still holds an earlier frame. It then
-  // waits on this side, where no term can reach it because the next frame cannot start.
+  // Add the carry of the low half into the high half a cycle later
+  for (genvar i = 0; i < FEATURES; i++) begin : g_high
+    assign next_high_num[i] = high_num[i] + HIGH_BITS'(carry_num[i]);
+    assign next_high_den[i] = high_den[i] + HIGH_BITS'(carry_den[i]);
+  end
+
+  // Move a settled total to the fusion side a cycle after its last term, once that term's carry has reached the
+  // high half, unless the fusion side still holds an earlier frame. It then waits on this side, where no term can
+  // reach it because the next frame cannot start.
   for (genvar i = 0; i < FEATURES; i++) begin : g_move
-    assign move[i] = open[i] && (settle[i] || waiting[i]) && (fusion_idle || moving) && adder[i];
+    assign move[i] = open[i] && (settle_late[i] || waiting[i]) && (fusion_idle || moving);
   end
 
   always_ff @(posedge clk) begin
@@ -217,7 +212,7 @@ module vqm_totals
       moving <= 1'b0;
     end else begin
       open <= open & ~move;
-      waiting <= (waiting | settle) & open & ~move;
+      waiting <= (waiting | settle_late) & open & ~move;
       moving <= moving || move != '0;
     end
   end
@@ -228,21 +223,35 @@ module vqm_totals
   always_ff @(posedge clk) begin
     for (int i = 0; i < FEATURES; i++) begin
       if (start || move[i]) begin
-        acc_num[i] <= '0;
-        acc_den[i] <= '0;
-      end else if (term_valid[i]) begin
-        acc_num[i] <= sum_num[i];
-        acc_den[i] <= sum_den[i];
+        low_num[i] <= '0;
+        low_den[i] <= '0;
+        carry_num[i] <= 1'b0;
+        carry_den[i] <= 1'b0;
+        high_num[i] <= '0;
+        high_den[i] <= '0;
+      end else begin
+        if (term_valid[i]) begin
+          low_num[i] <= sum_num[i][LOW_BITS-1:0];
+          low_den[i] <= sum_den[i][LOW_BITS-1:0];
+        end
+        carry_num[i] <= term_valid[i] && sum_num[i][LOW_BITS];
+        carry_den[i] <= term_valid[i] && sum_den[i][LOW_BITS];
+        if (carry_num[i]) begin
+          high_num[i] <= next_high_num[i];
+        end
+        if (carry_den[i]) begin
+          high_den[i] <= next_high_den[i];
+        end
       end
     end
   end
 
-  // Take a moved total, with the last term if it came in the same cycle
+  // Take a moved total with its last carry
   always_ff @(posedge clk) begin
     for (int i = 0; i < FEATURES; i++) begin
       if (move[i]) begin
-        settled_num[i] <= sum_num[i];
-        settled_den[i] <= sum_den[i];
+        settled_num[i] <= {next_high_num[i], low_num[i]};
+        settled_den[i] <= {next_high_den[i], low_den[i]};
       end
     end
   end
