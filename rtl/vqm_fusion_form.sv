@@ -36,7 +36,9 @@ module vqm_fusion_form
   logic [15:0]           saturated_feature;
   logic [18:0]           sum_bits;
   logic [18:0]           carry_bits;
-  logic signed [16:0]    shifted;
+  logic [15:0]           offset_sum;
+  logic                  overflow;
+  logic [15:0]           formed;
 
   // Track each total through the pipeline
   always_ff @(posedge clk) begin
@@ -92,18 +94,25 @@ module vqm_fusion_form
     saturated_feature <= (saturated_sum > 17'sd32767) ? 16'h7fff : saturated_sum[15:0];
   end
 
-  // Add the offset and clamp to Q3.12
-  assign shifted = $signed({2'b00, ratio[14:0]}) + 17'(offset_q);
+  // Add the offset and clamp to Q3.12. Only a positive offset can carry the sum past 32767, into bit 15.
+  assign offset_sum = {1'b0, ratio[14:0]} + offset_q;
+  assign overflow = !offset_q[15] && offset_sum[15];
 
+  always_comb begin
+    if (ratio[15]) begin
+      formed = saturated_feature;
+    end else if (overflow) begin
+      formed = 16'h7fff;
+    end else begin
+      formed = offset_sum;
+    end
+  end
+
+  // Write the feature under an enable of its stage alone. Under the clamp's branches the enable of the inferred
+  // clock gate took the adder's carry, and a gate needs its enable early.
   always_ff @(posedge clk) begin
     if (valid[5]) begin
-      if (ratio[15]) begin
-        features[stage_feature[5]] <= saturated_feature;
-      end else if (shifted > 17'sd32767) begin
-        features[stage_feature[5]] <= 16'h7fff;
-      end else begin
-        features[stage_feature[5]] <= shifted[15:0];
-      end
+      features[stage_feature[5]] <= formed;
     end
   end
 
