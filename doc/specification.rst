@@ -272,7 +272,9 @@ The totals unit keeps one numerator and one denominator, 40 bits each, for each 
      - motion
      - sum of ``|blur - prev|`` / number of interior pixels
 
-A total settles in the cycle in which its last term of the frame has been added. The six totals of a frame move
+Each 40-bit total is kept as a 20-bit low half, which takes the terms, and a 20-bit high half, which takes the low
+half's carry one cycle later. A total settles one cycle after its last term of the frame reaches the totals unit,
+once that carry is in the high half. The six totals of a frame move
 together to the fusion unit's side of the double buffer as each settles, and the accumulating side is cleared for
 the next frame. No overflow occurs for frames of up to 2\ :sup:`23` interior pixels.
 
@@ -481,7 +483,7 @@ Uncertainty is 30 ps for setup and 8 ps for hold on every clock. ``scan_en`` is 
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in the core domain, whose
 flops are the only ones with an asynchronous reset. The synchronizer drives a reset register in the top, which
-drives each unit and, through one more register, each lane. The two lanes' registers are equal, so synthesis keeps
+drives each unit and, through one more register, each lane and the temporal unit's prefetch FIFO. The two lanes' registers are equal, so synthesis keeps
 one of them for both lanes. Every other flop has a synchronous reset or none
 (data registers). ``hresetn`` is already synchronous to ``hclk`` and is the AHB logic's synchronous reset directly.
 
