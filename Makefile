@@ -43,7 +43,11 @@ help:
 # loader, the level's settings and constraints, and the database of the stage before.
 .PHONY: FORCE
 RTL_NAMES = $(patsubst $(ROOT)/%,%,$(RTL_FILES))
-LEVEL_FILES = flow/load.tcl flow/$(1)/settings.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc
+# A variant of a level, such as the ECO, reads the constraints of the level that it was made from
+SDC_LEVEL = $(if $(SDC_LEVEL_$(1)),$(SDC_LEVEL_$(1)),$(1))
+SDC_LEVEL_murau_vqm_eco = murau_vqm
+LEVEL_FILES = flow/load.tcl flow/$(1)/settings.tcl constraints/$(call SDC_LEVEL,$(1)).sdc \
+	constraints/$(call SDC_LEVEL,$(1))_flow.sdc
 STAMP = mkdir -p $(@D) && md5sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
 # The lane's netlist depends only on its own hierarchy's sources, the top's on all
@@ -120,7 +124,7 @@ $(BUILD)/%/11_detail_route.odb: $(BUILD)/%/10_global_route.odb $(BUILD)/stamps/%
 
 # Timing fixes on the routed layout, on its extracted wires
 $(BUILD)/stamps/%/timing_eco: FORCE
-	@$(call STAMP,flow/timing_eco.tcl flow/timing_eco_apply.tcl flow/extract.tcl $(call LEVEL_FILES,$*))
+	@$(call STAMP,flow/timing_eco.tcl flow/timing_eco_apply.tcl flow/eco.tcl flow/extract.tcl $(call LEVEL_FILES,$*))
 
 $(BUILD)/%/12_timing_eco.odb: $(BUILD)/%/11_detail_route.odb $(BUILD)/stamps/%/timing_eco
 	$(call STAGE,$*,flow/timing_eco.tcl)
@@ -237,7 +241,12 @@ check-floorplan-test: $(BUILD)/vqm_lane/8_detail_place.odb
 BLOCK_VIEWS := $(foreach corner,slow typical fast,$(BLOCKS_DIR)/vqm_lane/vqm_lane_$(corner).lib) \
 	$(BLOCKS_DIR)/vqm_lane/vqm_lane.lef
 
-$(BUILD)/murau_vqm/2_floorplan.odb: $(BUILD)/murau_vqm/1_synth.v $(BUILD)/stamps/murau_vqm/floorplan $(BLOCK_VIEWS) \
+# The top's floorplan follows the content of the lane's abstract, and its clock tree that of the lane's timing views
+# and clock report, so that views written again with the same content rebuild nothing
+$(BUILD)/stamps/murau_vqm/floorplan: FORCE $(BLOCK_VIEWS)
+	@$(call STAMP,flow/murau_vqm/floorplan.tcl $(call LEVEL_FILES,murau_vqm) $(BLOCKS_DIR)/vqm_lane/vqm_lane.lef)
+
+$(BUILD)/murau_vqm/2_floorplan.odb: $(BUILD)/murau_vqm/1_synth.v $(BUILD)/stamps/murau_vqm/floorplan \
 	| $(BUILD)/murau_vqm/logs
 	$(call STAGE,murau_vqm,flow/murau_vqm/floorplan.tcl)
 
@@ -259,8 +268,9 @@ $(BUILD)/murau_vqm/6_scan_chains.odb: $(BUILD)/murau_vqm/5_global_place.odb $(BU
 	$(call STEP,murau_vqm,flow/murau_vqm/fanout_trees.tcl,6_fanout_trees)
 
 # The top's clock tree, with its trunk and taps, has a script of its own
-$(BUILD)/stamps/murau_vqm/cts: FORCE
-	@$(call STAMP,flow/murau_vqm/cts.tcl flow/clock_tree.tcl $(call LEVEL_FILES,murau_vqm))
+$(BUILD)/stamps/murau_vqm/cts: FORCE $(BLOCK_VIEWS)
+	@$(call STAMP,flow/murau_vqm/cts.tcl flow/clock_tree.tcl $(call LEVEL_FILES,murau_vqm) \
+	  $(filter %.lib,$(BLOCK_VIEWS)) $(BLOCKS_DIR)/vqm_lane/reports/abstract_clock.txt)
 
 $(BUILD)/murau_vqm/9_cts.odb: $(BUILD)/murau_vqm/8_detail_place.odb $(BUILD)/stamps/murau_vqm/cts
 	$(call STAGE,murau_vqm,flow/murau_vqm/cts.tcl)

@@ -1040,12 +1040,15 @@ the AHB clock's small tree to the tree builder:
    BUFx8, and the cell is sized for its leaves (ICGx2 to ICGx8DC, or BUFx4f to BUFx12f).
 4. Tap stages. The gate-stage cells are grouped into groups of at most 8 within 50 um, each behind a BUFx16f at
    its middle, and those again within 120 um, until the root drives at most 8. The tap nets route on the clock
-   layers with double width and spacing.
+   layers with double spacing. Width stays at the minimum, because the kit's M6.W.3 and M7.W.3 rules forbid a
+   width of an even multiple of it.
 5. Trim. Each group whose registers arrive early gets one delay cell ahead of its gate-stage cell, chosen from
    BUFx2 and HB1xp67 to HB4xp67 (17 to 70 ps, measured on estimated wires) for what it lacks, and swapped once for
    what it then measures. No group gets more than one.
 
-All clock cells are SLVT. The lane's root stands beside its pin at the middle of its south edge. The top's root
+All clock cells are SLVT, and each is placed at least 3 um (one M5 strap pitch and a little more) from the ends
+of its row. A row that ends at a macro's halo is fed from its last M5 strap only, so a clock cell beyond that strap
+draws its current along a dead-end rail, where the lane's worst static drop sat in run lane-route-6. The lane's root stands beside its pin at the middle of its south edge. The top's root
 stands beside the clock pin and drives a feed buffer for the lane's pin and a hub, both in the channel under that
 pin. The hub drives a branch buffer at the middle of each band's sinks, and below each branch the band's tree
 follows steps 2 to 5. Each band's branch is delayed by one cell for what its median group lacks against the lane's
@@ -1056,6 +1059,24 @@ leaves and 63 tap buffers. Before trimming the groups' means spread from 168 to 
 and the registers from 186 to 243 ps (mean 224 ps). Routed and extracted (run lane-route-6), the lane's registers
 arrive 190 to 258 ps after its pin at SS (mean 235 ps, 67.5 ps of spread), so the lane takes 13 ps more than its
 245 ps budget and most of the skew. The top's tree on these views has not been built.
+
+Last fixes on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage between the detailed route and the final stage (``make lane-timing-eco``, ``make top-timing-eco``)
+fixes what remains on the extracted wires, in this order:
+
+1. Setup. Cells on paths with less than 5 ps of setup slack at SS are swapped to their SLVT twins, which have the
+   same outline and pins, unless their output has less than 15 ps of hold slack. Clock gates, macros and cells on
+   the dont-use list are left alone.
+2. Slew and capacitance. Drivers are sized or buffered to 10% inside their limits, since the detailed route
+   lengthens some nets beyond what repair saw on global routes.
+3. Hold. The early paths that remain get delay buffers, to 5 ps of hold slack, as long as setup keeps 5 ps.
+
+The stage lists these edits as netlist changes and makes them again on the routed database, which no extraction
+has touched. Every existing cell is locked, the new and resized cells are legalized around them, the nets of
+added, moved or resized cells lose their wires, and only those nets are routed again, first globally and then in
+detail. The late change runs on the same procedures (``flow/eco.tcl``).
 
 Power
 -----

@@ -25,7 +25,47 @@ proc add_buffer {master name net loads x y} {
   }
   $buffer setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
   $buffer setPlacementStatus PLACED
+  clear_of_row_ends $buffer
   return $buffer
+}
+
+# Keep a tree cell off the ends of its row
+# A row that ends at a macro's halo is fed from its last M5 strap only, up to one strap pitch short of its end, so a
+# clock cell there draws its current along a dead-end rail: the lane's worst drop sat on such a tap buffer
+# (lane-route-6). The cell moves into the nearest row segment at its height, at least $::clock_row_end_margin um
+# from either end, also when its group's middle lies over a macro.
+proc clear_of_row_ends {inst} {
+  if {![info exists ::clock_row_end_margin]} {
+    return
+  }
+  if {![info exists ::row_segments]} {
+    set ::row_segments {}
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      lappend ::row_segments [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set margin [expr {round($::clock_row_end_margin * [dbu])}]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  set distance inf
+  foreach segment $::row_segments {
+    lassign $segment x_min y_min x_max y_max
+    set low [expr {$x_min + $margin}]
+    set high [expr {$x_max - $margin - $width}]
+    if {$y < $y_min || $y >= $y_max || $low > $high} {
+      continue
+    }
+    set inside [expr {max($low, min($high, $x))}]
+    if {abs($inside - $x) < $distance} {
+      set distance [expr {abs($inside - $x)}]
+      set best $inside
+    }
+  }
+  if {$best ne ""} {
+    $inst setLocation $best $y
+  }
 }
 
 # Flatten nested clock gates
@@ -244,6 +284,7 @@ proc build_gate_stage {net size span buffer prefix} {
       lassign [middle $group] x y
       $gate setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
       $gate setPlacementStatus PLACED
+      clear_of_row_ends $gate
       set enable [nearest_net $leaves [expr {$x * [dbu]}] [expr {$y * [dbu]}]]
       if {$enable ne ""} {
         [$gate findITerm SE] connect $enable

@@ -43,8 +43,8 @@ if {[info exists ::env(CHECK)]} {
 }
 
 # Read the mode's files as sign-off does
-set files [dict get [list func [list constraints/$level.sdc constraints/${level}_func.sdc] \
-  shift [list constraints/${level}_shift.sdc]] $mode]
+set files [dict get [list func [list constraints/$sdc_level.sdc constraints/${sdc_level}_func.sdc] \
+  shift [list constraints/${sdc_level}_shift.sdc]] $mode]
 read_checked $files
 set_propagated_clock [all_clocks]
 set slacks [worst_slacks]

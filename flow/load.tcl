@@ -4,6 +4,11 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/$level/settings.tcl
+
+# A variant of a level, such as an ECO, reads the constraints of the level that it was made from
+if {![info exists sdc_level]} {
+  set sdc_level $level
+}
 file mkdir $build/reports
 
 # Read the kit's views and the level's macros, at the slow and fast corners unless others are named
@@ -53,9 +58,9 @@ proc load_stage {database {corners {slow fast}}} {
 # Read the flow SDC and the flow's own additions, and stop on any constraint that matches nothing
 # With -no_driver, the SDC is read without set_driving_cell, which write_timing_model would count into every arc.
 proc read_constraints {args} {
-  global level build
+  global level build sdc_level
   source $::env(SDC_HELPER)
-  set file constraints/$level.sdc
+  set file constraints/$sdc_level.sdc
   if {$args eq "-no_driver"} {
     set input [open $file]
     set text [read $input]
@@ -67,7 +72,7 @@ proc read_constraints {args} {
   }
   utl::teeStringBegin
   read_sdc $file
-  read_sdc constraints/${level}_flow.sdc
+  read_sdc constraints/${sdc_level}_flow.sdc
   set messages [utl::teeStringEnd]
   set unmatched [regexp -all -line -inline {^\[WARNING STA-\d+\].*(not found|no valid objects).*$} $messages]
   if {[llength $unmatched]} {

@@ -1,7 +1,8 @@
-# Timing fixes on a routed level
+# Last fixes on a routed level
 
 source flow/load.tcl
 source flow/extract.tcl
+source flow/eco.tcl
 load_stage $build/11_detail_route.odb
 set ::clock_tree_built 1
 read_constraints
@@ -9,23 +10,27 @@ set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells $dont_use_cells]
 set block [ord::get_db_block]
 
-# Setup margin of the swaps, and the hold slack that a swapped cell must keep at every corner (ps)
+# Margins of the fixes: setup and hold slack (ps), and slew and capacitance against their limits (%)
 set eco_setup_margin 5.0
+set eco_hold_margin 5.0
 set eco_hold_floor 15.0
+set eco_slew_margin 10
 set eco_rounds 8
 
 # Time on the extracted layout
 extract_layout $build/12_timing_eco.spef
 puts [format "Before: setup %.1f ps at SS, hold %.1f ps" [worst_slack -max -corner slow] [worst_slack -min]]
+report_check_types -max_slew -max_capacitance -violators > $build/reports/12_timing_eco_electrical_before.txt
+set before [netlist_snapshot]
 
 # Swap cells on late paths to their SLVT twins
 # An SLVT cell has the same outline and pins as its LVT twin and differs only in its implant layers, so the
-# routed wires stay as they are. Clock gates and macros are left alone, and so is a cell whose output has little
-# hold slack, since the faster cell shortens its hold paths too. The cells are read from a path report: the
-# resizer's own swap stopped in the global router's callback, and reading paths as objects stopped OpenSTA with a
-# segmentation fault at the top (top-route-4).
+# routed wires stay as they are. Clock gates, macros and cells that may not be used are left alone, and so is a
+# cell whose output has little hold slack, since the faster cell shortens its hold paths too. The cells are read
+# from a path report, since reading paths as objects stopped OpenSTA with a segmentation fault at the top
+# (top-route-4).
 proc swap_late_cells {margin hold_floor} {
-  global build
+  global build dont_use_cells
   set block [ord::get_db_block]
   set report $build/reports/12_timing_eco_paths.txt
   report_checks -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin \
@@ -40,10 +45,14 @@ proc swap_late_cells {margin hold_floor} {
       continue
     }
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [string match {ICG*} $master] || [[$inst getMaster] getName] ne $master} {
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
       continue
     }
-    set twin [[ord::get_db] findMaster [string range $master 0 end-1]SL]
+    set twin_name [string range $master 0 end-1]SL
+    if {[llength [lmap pattern $dont_use_cells {expr {[string match $pattern $twin_name] ? 1 : [continue]}}]]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster $twin_name]
     if {$twin eq "NULL" || [catch {get_property [get_pins $pin] slack_min} hold] || $hold < $hold_floor} {
       continue
     }
@@ -71,15 +80,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 puts "Swapped $total cells to SLVT"
 
-# List the swaps for the step that applies them
-set out [open $build/12_timing_eco_swaps.txt w]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match *_ASAP7_75t_SL $master]} {
-    puts $out [list [$inst getName] $master]
-  }
-}
-close $out
+# Buffer or size the drivers of slow edges and heavy loads
+# The detailed route lengthens some nets beyond what repair saw on global routes. New nets are timed without
+# wires, which the next stage's extraction corrects.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+puts [format "After slew repair: setup %.1f ps at SS, hold %.1f ps" [worst_slack -max -corner slow] \
+  [worst_slack -min]]
+
+# Delay the early paths that remain
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 5
+puts [format "After hold repair: setup %.1f ps at SS, hold %.1f ps" [worst_slack -max -corner slow] \
+  [worst_slack -min]]
+
+# List the changes for the step that applies them on the routed database
+write_netlist_changes $before $build/12_timing_eco_changes.txt
+report_check_types -max_slew -max_capacitance -violators > $build/reports/12_timing_eco_electrical.txt
 
 # Report on the same parasitics
 report_stage 12_timing_eco ""

@@ -1,23 +1,16 @@
-# Timing fixes on a routed level: applying the swaps
+# Last fixes on a routed level: applying them
 
 source flow/load.tcl
+source flow/eco.tcl
 load_stage $build/11_detail_route.odb
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Make the swaps again on a database that no extraction has touched
+# Make the changes again on a database that no extraction has touched
 # Extraction rewrites the routed wires: after it, a clock net's wire had 24 entries where it had 142, and seven M2
-# pieces of the lane were missing from the GDS (lane-route-5). So the timing step only lists its swaps.
-set block [ord::get_db_block]
-set file [open $build/12_timing_eco_swaps.txt]
-set swaps [read $file]
-close $file
-set count 0
-foreach {name master} $swaps {
-  set inst [$block findInst $name]
-  if {[[$inst getMaster] getName] ne $master} {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    incr count
-  }
-}
-puts "Swapped $count cells to SLVT"
+# pieces of the lane were missing from the GDS (lane-route-5). So the timing step only lists its changes.
+eco_begin
+apply_netlist_changes $build/12_timing_eco_changes.txt
+eco_finish
+check_antennas -report_file $build/reports/12_timing_eco_antennas.rpt
 
 write_stage $build/12_timing_eco.odb

@@ -23,8 +23,8 @@ $(BUILD)/stamps/%/handoff_spef: FORCE
 	@$(call STAMP,flow/spef_corner.tcl flow/extract.tcl $(call LEVEL_FILES,$*))
 
 $(BUILD)/stamps/%/handoff_sdc: FORCE
-	@$(call STAMP,flow/handoff_sdc.tcl $(SDC_HELPER) $(call LEVEL_FILES,$*) constraints/$*_func.sdc \
-	  constraints/$*_shift.sdc)
+	@$(call STAMP,flow/handoff_sdc.tcl $(SDC_HELPER) $(call LEVEL_FILES,$*) constraints/$(call SDC_LEVEL,$*)_func.sdc \
+	  constraints/$(call SDC_LEVEL,$*)_shift.sdc)
 
 # Copy the layout, netlist and views of a level, extract each corner and resolve each mode's constraints
 # Arguments: design, level, build folder of the level.

@@ -8,7 +8,7 @@ LANE_DATABASE ?= $(BUILD)/vqm_lane/final.odb
 LEVELS = TOP_SIGNOFF=$(TOP_SIGNOFF) LANE_SIGNOFF=$(LANE_SIGNOFF) TOP_DATABASE=$(TOP_DATABASE) LANE_DATABASE=$(LANE_DATABASE)
 SCRATCH := build/scripts
 
-.PHONY: levels flat-timing clock-levels levels-figures check-floorplan-final
+.PHONY: levels flat-timing clock-levels levels-figures check-floorplan-final clock-pictures
 .PHONY: levels-test flat-timing-test clock-levels-test levels-figures-test
 
 levels: flat-timing clock-levels levels-figures check-floorplan-final
@@ -26,6 +26,15 @@ levels-figures:
 check-floorplan-final:
 	$(call CHECK,vqm_lane,$(LANE_DATABASE))
 	LANE_DATABASE=$(LANE_DATABASE) $(call CHECK,murau_vqm,$(TOP_DATABASE))
+
+# Pictures of each level's routed clock nets, from its final database
+CLOCK_PICTURE = DATABASE=$(2) OUTPUT=$(SCRATCH)/$(1)_clock.txt openroad -no_init -exit scripts/clock_picture.tcl && \
+	$(PYTHON_EXE) scripts/clock_picture.py $(SCRATCH)/$(1)_clock.txt doc/images/$(1)_clock.png
+
+clock-pictures:
+	mkdir -p $(SCRATCH)
+	$(call CLOCK_PICTURE,vqm_lane,$(LANE_DATABASE))
+	$(call CLOCK_PICTURE,murau_vqm,$(TOP_DATABASE))
 
 # Run each check on a faulty input, and pass only if it fails for that fault
 levels-test: flat-timing-test clock-levels-test levels-figures-test

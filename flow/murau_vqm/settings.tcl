@@ -111,6 +111,8 @@ set m9_pitch 8.0
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_feed_buffer BUFx16f_ASAP7_75t_SL
 set clock_hub_buffer BUFx24_ASAP7_75t_SL
+# Tree cells stay one M5 strap pitch and a little more from the ends of their rows
+set clock_row_end_margin 3.0
 set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_tap_size 8
 set clock_tap_spans {50 120}

@@ -79,6 +79,8 @@ set m7_pitch 10.8
 # copy, or a buffer for ungated registers) and a leaf buffer. Group sizes and spans keep each stage's load within
 # what the stage-delay table measures. The tree's cells are SLVT, which takes about 15% off each stage.
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+# Tree cells stay one M5 strap pitch and a little more from the ends of their rows
+set clock_row_end_margin 3.0
 set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_tap_size 8
 # Spans (width plus height, um) of the tap stages' groups, from the gate stage up
