@@ -426,6 +426,15 @@ only. The records beside this file give the cause and the fix.
      - 204
      - 37,318
      - 5,581
+   * - ``lane-route-7``
+     - final, ir only signed off: PASS (0.37% and 0.45%)
+     - +23.4
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 39,122
+     - 5,336
 
 Blank cells were not recorded for that run. Records:
 
@@ -460,3 +469,5 @@ Blank cells were not recorded for that run. Records:
 - ``lane-route-6.rst``: the lane routed on its new tree, its whole sign-off, and the drop miss at a tap buffer
 - ``top-route-5.rst``: the top with the output stage and the tree built by stages, clocks across levels and flat
   timing met, and the three misses that the new tree brought
+- ``lane-route-7.rst``: tree cells kept off the row ends, which cured the lane's drop miss, and the last-violations
+  stage
