@@ -272,7 +272,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup, then hold with a margin for the top's view of the lane
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Gate cloning is off: a clone of an AHB clock gate was left with its clock pin open, and the registers behind it
+# unclocked (clean sign-off run of 5813001).
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 move_off_lane
 move_lane_crossings
@@ -282,6 +284,15 @@ check_placement -verbose
 
 check_macros
 check_supplies
+
+# Stop on any clock pin that is left open
+set open_clocks [lmap inst [$block getInsts] {
+  set iterm [$inst findITerm CLK]
+  expr {$iterm ne "NULL" && [$iterm getNet] eq "NULL" ? [$inst getName] : [continue]}
+}]
+if {[llength $open_clocks]} {
+  utl::error FLW 42 "clock pins left open: [join $open_clocks {, }]"
+}
 
 write_stage $build/9_cts.odb
 report_clock_tree 9_cts
