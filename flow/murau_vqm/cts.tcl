@@ -285,6 +285,32 @@ check_placement -verbose
 check_macros
 check_supplies
 
+# Undo clock-gate clones that were left without a clock
+# A copy of an AHB clock gate named clone_1_u_ahb/_215_, made in this stage for the lockup latch alone, came out with
+# its CLK pin open (clean sign-off run of 5813001), and skipping gate cloning in setup repair did not stop it. Each
+# such clone's loads go back to its original gate, and the clone is removed.
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] ne "NULL" ||
+      ![regexp {^clone_\d+_(.*)$} [$inst getName] -> original_name]} {
+    continue
+  }
+  set original [$block findInst $original_name]
+  if {$original eq "NULL" || [$original findITerm GCLK] eq "NULL"} {
+    continue
+  }
+  set clone_name [$inst getName]
+  set clone_net [pin_net $inst GCLK]
+  foreach iterm [$clone_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm connect [pin_net $original GCLK]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $clone_net
+  puts "Removed $clone_name, whose clock pin was open, and moved its loads to $original_name"
+}
+
 # Stop on any clock pin that is left open
 set open_clocks [lmap inst [$block getInsts] {
   set iterm [$inst findITerm CLK]
