@@ -95,6 +95,27 @@ proc move_lane_crossings {} {
   puts "Moved $moved buffers of nets across the lane into the channel"
 }
 
+# Give a clock-gate clone whose clock pin is open the clock of its original gate
+# Repair copies the AHB clock gate that clocks the lockup latch (clone_1_u_ahb/_215_, beside the latch in the west
+# band), and the clone came out with its CLK pin open (clean sign-off run of 5813001). Removing the clone instead put
+# the latch's long wire on the gate's output and made the AHB registers 237 ps late.
+proc reconnect_open_clones {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] ne "NULL" ||
+        ![regexp {^clone_\d+_(.*)$} [$inst getName] -> original_name]} {
+      continue
+    }
+    set original [$block findInst $original_name]
+    if {$original eq "NULL" || [pin_net $original CLK] eq "NULL"} {
+      continue
+    }
+    $clock_pin connect [pin_net $original CLK]
+    puts "Connected the clock pin of [$inst getName] to [[pin_net $original CLK] getName], as $original_name's"
+  }
+}
+
 flatten_clock_gates $clock_enable_and
 
 # Take out the long-wire buffers of repair, which legalization pushed off the lane, and repair again
@@ -113,6 +134,7 @@ detailed_placement
 global_connect
 
 remove_clock_buffers {clk hclk}
+reconnect_open_clones
 
 # Take the lane's clock pin off the clock net
 set lane_pin [$lane findITerm clk]
@@ -285,31 +307,8 @@ check_placement -verbose
 check_macros
 check_supplies
 
-# Undo clock-gate clones that were left without a clock
-# A copy of an AHB clock gate named clone_1_u_ahb/_215_, made in this stage for the lockup latch alone, came out with
-# its CLK pin open (clean sign-off run of 5813001), and skipping gate cloning in setup repair did not stop it. Each
-# such clone's loads go back to its original gate, and the clone is removed.
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] ne "NULL" ||
-      ![regexp {^clone_\d+_(.*)$} [$inst getName] -> original_name]} {
-    continue
-  }
-  set original [$block findInst $original_name]
-  if {$original eq "NULL" || [$original findITerm GCLK] eq "NULL"} {
-    continue
-  }
-  set clone_name [$inst getName]
-  set clone_net [pin_net $inst GCLK]
-  foreach iterm [$clone_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm connect [pin_net $original GCLK]
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $clone_net
-  puts "Removed $clone_name, whose clock pin was open, and moved its loads to $original_name"
-}
+# Clock the clock-gate clones that were left without a clock
+reconnect_open_clones
 
 # Stop on any clock pin that is left open
 set open_clocks [lmap inst [$block getInsts] {
