@@ -111,3 +111,57 @@ on the patched RTL:
    make eco-rtl eco-tb
    signoff run signoff/murau_vqm_eco.toml --only lock,design,bench -j 3
    signoff run signoff/murau_vqm_eco.toml --only mutants,coverage -j 3
+
+Layout
+------
+
+The ECO's layout is a script on the frozen top's routed database, so the frozen design keeps its own flow and
+database. ``eco/vqm_dlm_eco.sv`` holds the added logic alone: the written and loaded coefficients, the frame-start
+flag, the read register, the coefficient of each position's level (``mask_gain``), the 13 x 8 bit multiply with its
+limit, and the registers of the new stage (``scaled_valid``, ``scaled_marker``, ``scaled_threshold``,
+``scaled_centre``). Its ports are signals that the frozen netlist already has, by their RTL names. Because every
+frozen register is a scan flop with only a QN output, the ports that read or replace a frozen register carry its
+inverted value (for example ``mask_sum_n``).
+
+.. code-block:: text
+
+   make eco-synth                          ECO logic alone: eco_logic.v and eco_cells.txt
+   make eco-layout                         ECO on the frozen database: 11_detail_route.odb
+   make eco-gds                            shared timing and final stages, then final.gds
+   make eco-synth-full                     the whole patched RTL, which sign-off compares the layout with
+   make check-eco-moves                    cell moves, macros, die area and pins against the frozen top
+
+Every output goes to ``build/flow/murau_vqm_eco``. ``ECO_FROZEN`` names the folder of the frozen ``final.odb``
+(``build/flow/murau_vqm`` by default), and ``BLOCKS_DIR`` the lane's views, as for the frozen top.
+
+``flow/murau_vqm_eco/synth.tcl`` maps the logic with yosys to the slow-corner SLVT cells and LVT flops, with the
+flow's delay script for ABC and without the cells that the frozen flow may not use, and ``flow/murau_vqm_eco/delta_cells.py`` turns the netlist into a cell list in which
+each flop has its RTL register name. ``flow/murau_vqm_eco/eco.tcl`` then makes the change and prints each step:
+
+#. It removes the fill and the free rows' placement blockage, and locks every placed cell (``eco_begin``).
+#. It finds the frozen nets by the names of their registers and unit ports, and moves to the new stage every load
+   of ``mask_centre``, the mask sum and the stage valid and marker whose logic reaches only the subtraction stage
+   (``masked``, ``masked_denominator``, ``masked_valid``, ``masked_marker``). A load whose logic also reaches
+   another register stops the script. The top bit of the frozen 13-bit threshold reads a constant zero.
+#. It takes the unit's busy term, which holds the masking clock gate open, through the new stage's valid and
+   marker, and drives bits 64 to 71 of ``rb_rdata`` from the read register in place of the tie cells.
+#. It creates the cells, each flop as a scan flop. The coefficient registers are placed at the spare cells by the
+   register bus, the frame-start load in the free rows under the band-row macros, each new-stage flop at the middle
+   of the frozen pins on its nets, and each gate with the flops that it drives. The multiply's result flops and
+   ``mask_gain`` share one place, so that its gates stay together.
+#. Each flop is clocked from the nearest leaf of its own domain, the masking unit's gated clock or the ungated core
+   clock, with at most six added sinks on a leaf.
+#. The flops west and east of the lane form one scan segment each, put at the end of the chain whose last flop is
+   nearest. Two segments keep the chains within their 10% balance.
+#. ``repair_timing`` sizes and buffers the new logic on estimated wires. A frozen cell may change only its
+   threshold voltage there, and no frozen cell is removed.
+#. ``eco_finish`` legalizes only the new cells and routes the changed nets again. The shared timing stage
+   (``12_timing_eco``) and the final stage follow as for every level.
+
+Sign-off reads ``signoff/murau_vqm_eco.toml``, whose ``[frozen]`` table holds the ports, pins, pin order,
+outline, placement and clock tree of the frozen top. To check your own build:
+
+.. code-block:: text
+
+   make eco-rtl eco-tb
+   signoff run signoff/murau_vqm_eco.toml --only equiv,rtl,frozen -j 3

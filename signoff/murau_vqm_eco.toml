@@ -3,16 +3,30 @@
 include = ["signoff/murau_vqm.limits.toml", "signoff/murau_vqm_bumps.toml"]
 design = "designs/murau_vqm_eco.json"
 
-# A run on an earlier stage's database, or with the lane's views from another folder, names them with -D
+# A run on an earlier stage's database, or with the ECO, the frozen top or the lane's views from other folders,
+# names them with -D
 [vars]
 stage = "final"
 blocks = "build/flow"
+eco = "build/flow/murau_vqm_eco"
+frozen = "build/flow/murau_vqm"
 
-# The ECO's database, written by the ECO script from the frozen top's final layout
+# The ECO's database, written by the ECO script from the frozen top's final layout, and the patched RTL's netlist
 [files]
-synth = "build/flow/murau_vqm_eco/1_synth.v"
-odb = "build/flow/murau_vqm_eco/$stage.odb"
-gds = "build/flow/murau_vqm_eco/final.gds"
+synth = "$eco/1_synth.v"
+odb = "$eco/$stage.odb"
+gds = "$eco/final.gds"
+
+# What the ECO keeps of the frozen top
+# No frozen cell is moved. The new flops join the clock tree's leaves as sinks, and the tie cells and buffers that
+# gave the detail-loss unit's read data its constant zero are removed.
+[frozen]
+start = "$frozen/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_dlm/mask_written*", "u_dlm/mask_coefficient*", "u_dlm/frame_waiting*", "u_dlm/read_coefficient*",
+  "u_dlm/u_mask/mask_gain*", "u_dlm/u_mask/scaled_*",
+  "u_dlm/_09_*", "u_dlm/_10_*", "u_dlm/_11_*", "u_dlm/_12_*", "u_dlm/_13_*", "u_dlm/_14_*", "u_dlm/_15_*", "u_dlm/_16_*"]
+reason = "the ECO adds its registers as new sinks of the existing clock leaves, and removes the tie cells and buffers that drove bits 7:0 of the detail-loss unit's read data"
 
 [[mode]]
 name = "func"
@@ -107,3 +121,9 @@ from = ["u_regbus.response_error", "u_regbus.response_data"]
 to = ["u_ahb.hreadyout", "u_ahb.hresp", "u_ahb.hrdata"]
 modes = ["func"]
 reason = "held while the acknowledge is high, and taken only on the synchronized acknowledge"
+
+# At most 3% of the frozen top's standard cells move or go, out of the 37,318 in its final layout
+[[goal]]
+figure = "frozen_cells_moved_pct"
+value = "100.0 * (cells_moved + cells_removed) / 37318"
+max = 3.0
