@@ -991,8 +991,10 @@ registers arrive near 330 ps. The top's bands are shallower and are delayed to t
 The 80 ps of skew are not shared out as separate budgets that add up. The top's registers are balanced into the
 range of the lane's registers, so the skew across levels is the lane's own spread plus whatever the top adds at
 either end. ``make clock-levels`` holds the whole tree to the requirements' 350 ps and 80 ps, and each share to
-the split below, which was set from the measured stages and the routed runs lane-route-6 and top-route-5 rather
-than ahead of them. The plan's earlier split (lane 200 ps from its pin, 20 ps a level, 15 ps between levels)
+the split below, which was set from the measured stages and the routed runs rather than ahead of them. The
+spreads were first split 70 ps to the lane and 40 ps to the top (lane-route-6, top-route-5). Once the lane's tree
+cells were kept off the row ends, the lane's spread fell to 38 ps and the top's rose from 34 to 56 ps, so the
+shares were moved to 45 and 60 ps. The cause of the top's rise was not traced. The plan's earlier split (lane 200 ps from its pin, 20 ps a level, 15 ps between levels)
 assumed a lane tree of four stages, which the measured stage delays do not allow.
 
 .. list-table::
@@ -1008,11 +1010,12 @@ assumed a lane tree of four stages, which the measured stage delays do not allow
      - 245
      - six stages of about 35 ps, and one trim
    * - spread of the lane's registers
-     - 70
-     - a gate stage and its leaves leave 55 to 70 ps after trimming group means
+     - 45
+     - with its tree cells kept inside their rows, the lane's registers spread 38 ps (lane-route-7)
    * - spread of the top's registers
-     - 40
-     - the top's groups are trimmed to the lane's mean, in steps of about 12 ps
+     - 60
+     - two bands 250 um apart, each group trimmed to the lane's mean in steps of about 12 ps; 56 ps in the clean
+       sign-off run
    * - offset between the levels' means
      - 20
      - one trim step either way, at every corner

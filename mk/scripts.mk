@@ -8,7 +8,7 @@ LANE_DATABASE ?= $(BUILD)/vqm_lane/final.odb
 LEVELS = TOP_SIGNOFF=$(TOP_SIGNOFF) LANE_SIGNOFF=$(LANE_SIGNOFF) TOP_DATABASE=$(TOP_DATABASE) LANE_DATABASE=$(LANE_DATABASE)
 SCRATCH := build/scripts
 
-.PHONY: levels flat-timing clock-levels levels-figures check-floorplan-final clock-pictures
+.PHONY: levels flat-timing clock-levels levels-figures check-floorplan-final clock-pictures routed-pictures
 .PHONY: levels-test flat-timing-test clock-levels-test levels-figures-test
 
 levels: flat-timing clock-levels levels-figures check-floorplan-final
@@ -30,6 +30,14 @@ check-floorplan-final:
 # Pictures of each level's routed clock nets, from its final database
 CLOCK_PICTURE = DATABASE=$(2) OUTPUT=$(SCRATCH)/$(1)_clock.txt openroad -no_init -exit scripts/clock_picture.tcl && \
 	$(PYTHON_EXE) scripts/clock_picture.py $(SCRATCH)/$(1)_clock.txt doc/images/$(1)_clock.png
+
+# Pictures of each level's routed GDS
+ROUTED_PICTURE = $(PYTHON_EXE) scripts/routed_picture.py $(1) doc/images/$(2)_routed.png \
+	$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+routed-pictures:
+	$(call ROUTED_PICTURE,$(BUILD)/vqm_lane/final.gds,vqm_lane)
+	$(call ROUTED_PICTURE,$(BUILD)/murau_vqm/final.gds,murau_vqm)
 
 clock-pictures:
 	mkdir -p $(SCRATCH)

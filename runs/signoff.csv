@@ -2,20 +2,20 @@ name,figure,value
 murau_vqm,bench_pairs_per_kcycle,760
 murau_vqm,bench_score_latency,1547
 murau_vqm,bench_turnaround_cycles,1236
-murau_vqm,cell_area_um2,5581.38
+murau_vqm,cell_area_um2,5587.76
 murau_vqm,core_area_um2,60214.2
 murau_vqm,die_area_um2,61308.9
 murau_vqm,excepted_endpoints,219
 murau_vqm,exceptions,11
 murau_vqm,frame_cycles_4k,1.2573e+07
-murau_vqm,hold_slack_ns,0.004341
+murau_vqm,hold_slack_ns,0.005359
 murau_vqm,max_delays_ns,5.833
 murau_vqm,period_ns,0.833
-murau_vqm,power_mw,95.3535
-murau_vqm,setup_slack_ns,0.01143
+murau_vqm,power_mw,95.3285
+murau_vqm,setup_slack_ns,0.019867
 murau_vqm,synth_cells,33110
-murau_vqm,timed_endpoints,26082
-murau_vqm,wire_length_um,227071
+murau_vqm,timed_endpoints,26092
+murau_vqm,wire_length_um,228169
 vqm_lane,bench_pairs_per_kcycle,760
 vqm_lane,bench_score_latency,1547
 vqm_lane,bench_turnaround_cycles,1236

@@ -11,8 +11,8 @@ set limits {
   skew_ps 80
   lane_insertion_ps 245
   lane_pin_ps 90
-  lane_skew_ps 70
-  top_skew_ps 40
+  lane_skew_ps 45
+  top_skew_ps 60
   level_offset_ps 20
   memory_share_ps 25
 }
