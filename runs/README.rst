@@ -435,6 +435,24 @@ only. The records beside this file give the cause and the fix.
      - 0
      - 39,122
      - 5,336
+   * - ``signoff-1`` lane
+     - whole sign-off from a clean checkout: PASS, 27 checks
+     - +23.4
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 39,122
+     - 5,336
+   * - ``signoff-1`` top
+     - whole sign-off, top rebuilt from its clock-tree stage: PASS, 28 checks
+     - +19.9
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 37,309
+     - 5,588
 
 Blank cells were not recorded for that run. Records:
 
@@ -471,3 +489,5 @@ Blank cells were not recorded for that run. Records:
   timing met, and the three misses that the new tree brought
 - ``lane-route-7.rst``: tree cells kept off the row ends, which cured the lane's drop miss, and the last-violations
   stage
+- ``signoff-1.rst``: ``make signoff`` from a clean checkout, the AHB clock-gate clone that it found, and both levels
+  signed off
