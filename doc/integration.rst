@@ -67,7 +67,8 @@ Placement and pins
 
 Place the block in R0. Its pins sit on the die edges on M4 (west and east) and M5 (south), and the LEF gives every
 pin's box. The north edge has no pins. The positions below are pin centres, measured from the die's lower left
-corner, on the final layout of run ``top-route-4``.
+corner, on the final layout of run ``top-route-4``. The pins have not moved since, as the locked outline and pin
+order require.
 
 .. list-table::
    :header-rows: 1
@@ -155,11 +156,10 @@ only through the register crossing, a four-phase handshake through two-flop sync
 synchronizer. They are bounded to one core period with no hold check. In ``shift`` both ports must carry the same
 200 MHz waveform, because the chains pass from the ``hclk`` tree to the ``clk`` tree.
 
-The clock trees are inside the block. At the slow corner the top's registers see ``clk`` on average 428.6 ps after
-the pin and ``hclk`` 221.4 ps after its pin (sign-off of ``top-route-4``). The targets are at most 350 ps of
-insertion and 80 ps of skew from the ``clk`` pin to every register and memory clock pin of both levels. The routed
-levels reach 479.3 ps and 109.2 ps (``make clock-levels`` on ``top-route-4`` and ``lane-route-5``), so both targets
-are missed. Account for the measured insertion when you balance the chip's tree to the block.
+The clock trees are inside the block. At the slow corner the top's registers see ``clk`` on average 282.2 ps after
+the pin (``make clock-levels`` on ``signoff-1``). The targets are at most 350 ps of insertion and 80 ps of skew from
+the ``clk`` pin to every register and memory clock pin of both levels, and the routed levels reach 318.6 ps and
+56.1 ps. Account for the measured insertion when you balance the chip's tree to the block.
 
 Port budgets
 ------------
@@ -210,9 +210,8 @@ constrained as driven by ``BUFx2_ASAP7_75t_L`` and every output as loaded with 4
      - asynchronous
      - one core period to the synchronizer, no hold check
 
-The minimum input and output delay is 0 ps on every port. In ``top-route-4`` the block misses setup by 29.4 ps on
-paths from ``m_axis_blur_tready``, and hold by 25.9 ps at SS and 13.2 ps at FF on pixel-stream inputs, whose
-registers' clock arrives up to 45 ps after the mean. Until these close, give those ports the margin.
+The minimum input and output delay is 0 ps on every port. The block meets every port budget in both modes at SS and
+FF in ``signoff-1``, with ``m_axis_blur_tready`` registered in the output stage.
 
 Resets and modes
 ----------------
@@ -238,7 +237,7 @@ Both resets are active low and may be asserted alone, at any time, in any order.
      - release it on an ``hclk`` edge. The slave takes a transfer in the first cycle after it.
 
 Hold ``scan_en`` low in functional operation. For scan shift, hold it high and clock both ``clk`` and ``hclk`` at
-200 MHz. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, hold 1,327 or 1,328 flops each, end in the
+200 MHz. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, hold 1,334 or 1,335 flops each, end in the
 core domain and invert, because the kit's scan flops have only an inverted output. One lockup latch joins the
 ``hclk`` part of chain 0 to its ``clk`` part.
 
@@ -268,30 +267,31 @@ The 3% drop limit per rail is shared as 2.4% for the top and 0.6% for the lane, 
      - run
    * - static drop, top
      - 2.4%
-     - 1.38% (VSS)
-     - ``top-route-4``
+     - 1.33% (VSS)
+     - ``signoff-1``
    * - static drop, lane
      - 0.6%
-     - 0.59%
-     - ``lane-route-5``
+     - 0.45% (VSS)
+     - ``signoff-1``
    * - static drop, levels added
      - 3%
-     - 1.96%
-     - ``make levels-figures``
+     - 1.77% (VSS)
+     - ``make levels-figures`` (``signoff-1``)
    * - power of the block on the sustained workload at 1.2 GHz
      -
-     - 99.6 mW, of which 87.2 mW in the memories and the lane
-     - ``top-route-4``
+     - 95.3 mW at the typical corner, with the lane
+     - ``signoff-1``
    * - power of the lane on the same workload
      -
-     - 66.3 mW
-     - ``lane-route-5``
+     - 63.9 mW at the typical corner
+     - ``signoff-1``
 
 ECO figures
 -----------
 
-The ECO is built on the frozen database. Its figures (sign-off, drop, power, clocks and cell movement) are in its
-run record, ``eco-1`` (``runs/eco-1.rst``). This guide gives none of them until that run is recorded.
+The ECO is built on the frozen database (``make eco-layout``). It is not closed: setup misses on its new multiply
+and its last-violations stage stopped in the router, so this guide gives no ECO figures and ``make handoff-eco``
+writes no views.
 
 ``make check-eco-moves`` compares the ECO's database with the frozen one. It passes when at most 3% of the frozen
 design's standard cells have moved, turned or been removed (filler and decap cells are not counted, since the ECO
@@ -302,11 +302,11 @@ passes, and against a copy with one detail-loss memory moved by 2 um, which fail
 What was run and what rests on estimates
 -----------------------------------------
 
-The lane is signed off: its whole sign-off run ends in SIGNOFF PASS with 27 checks (``lane-route-5``). The top's
-run ends in SIGNOFF OPEN with 26 checks passing and slack, electrical (slew on three pins) and port skew open
-(``top-route-4``), so the block as a whole is not signed off. On ``top-route-4`` the scan shift simulation, the
-four-state reset check, the final floorplan check (50.7% utilization on 1.600:1) and the summed figures pass.
-Flat timing across the levels and the clocks across levels fail.
+Both levels are signed off from a clean checkout (run ``signoff-1``): the lane's whole sign-off ends in SIGNOFF
+PASS with 27 checks and the top's with 28. On the same layouts flat timing across the levels, the clocks across
+levels (318.6 ps insertion, 56.1 ps skew at SS), the scan shift simulation, the four-state reset check and the
+summed figures pass. The final floorplan check passes except its utilization, 49.6% of the locked core against
+52% +- 2.
 
 These figures rest on estimates:
 
