@@ -63,7 +63,7 @@ eco-synth: $(ECO_CELLS)
 # Place and route the ECO logic on the frozen database
 $(ECO_BUILD)/11_detail_route.odb: $(ECO_FROZEN)/final.odb $(ECO_CELLS) $(BUILD)/stamps/murau_vqm_eco/eco_layout \
 	| $(ECO_BUILD)/logs
-	@echo "eco-layout: changing $(ECO_FROZEN)/final.odb"
+	@echo "eco-layout: the late change, starting from $(ECO_FROZEN)/final.odb"
 	FROZEN_DATABASE=$(ECO_FROZEN)/final.odb ECO_CELLS=$(ECO_CELLS) \
 	  $(call STAGE,murau_vqm_eco,flow/murau_vqm_eco/eco.tcl)
 

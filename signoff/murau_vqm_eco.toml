@@ -122,8 +122,8 @@ to = ["u_ahb.hreadyout", "u_ahb.hresp", "u_ahb.hrdata"]
 modes = ["func"]
 reason = "held while the acknowledge is high, and taken only on the synchronized acknowledge"
 
-# At most 3% of the frozen top's standard cells move or go, out of the 37,318 in its final layout
+# At most 3% of the frozen top's standard cells move or go, out of the 37,309 in its final layout (signoff-1)
 [[goal]]
 figure = "frozen_cells_moved_pct"
-value = "100.0 * (cells_moved + cells_removed) / 37318"
+value = "100.0 * (cells_moved + cells_removed) / 37309"
 max = 3.0
