@@ -226,7 +226,9 @@ uncertainty, so its cells must stand close to the mask-sum registers.
      - medium
      - The new flip-flops are scan flops, and the ECO stitches them into at least two chains, at most 131 on any
        chain.
-     - open (no scan check reads the ECO's database yet)
+     - the ECO stage stitches 105 new scan flops at the end of chain 1 and 40 at the end of chain 6; the scan
+       shift check passed on the ECO netlist of an earlier frozen top (chains of 1,334 to 1,439 flops), not yet on
+       ``eco-1``, whose layout is not closed
    * - E3
      - No case reaches the 12-bit limit of the scaled threshold. The largest threshold in ``eco_levels`` and
        ``eco_write`` is 286 (``m`` at most 52), while the limit acts from ``m`` = 515 at ``c`` = 255, where

@@ -453,6 +453,15 @@ only. The records beside this file give the cause and the fix.
      - 0
      - 37,309
      - 5,588
+   * - ``eco-1``
+     - late change spliced into the signed-off top, routing (setup on placement estimates)
+     - -311
+     -
+     -
+     -
+     -
+     - 38,470
+     -
 
 Blank cells were not recorded for that run. Records:
 
@@ -491,3 +500,5 @@ Blank cells were not recorded for that run. Records:
   stage
 - ``signoff-1.rst``: ``make signoff`` from a clean checkout, the AHB clock-gate clone that it found, and both levels
   signed off
+- ``eco-1.rst``: the late change spliced into the signed-off top with no frozen cell moved, and its setup miss on
+  the new multiply
