@@ -460,7 +460,7 @@ only. The records beside this file give the cause and the fix.
      -
      -
      -
-     - 38,470
+     - +1,161 added
      -
 
 Blank cells were not recorded for that run. Records:
