@@ -27,6 +27,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 .PHONY: help clean-lane clean-top ci-lane check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-test
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-global-place lane-scan-chains lane-repair lane-place
 .PHONY: top-cts top-global-route top-detail-route top-timing-eco top-final top-gds power-sources handoff signoff signoff-lane signoff-top
+.PHONY: signoff-eco
 .PHONY: lane-cts lane-global-route lane-detail-route lane-timing-eco lane-final lane-gds lane-views lane-interim-views top-synth top-floorplan top-pdn top-scan top-global-place top-scan-chains top-repair top-place
 
 help:
@@ -296,7 +297,7 @@ power-sources: $(BUILD)/murau_vqm/3_pdn.odb
 
 # Sign-off: every level from its sources to GDS, the signoff command on each, then the project's own checks.
 # Every step runs, and the target fails at the end if any step failed.
-SIGNOFF_STEPS = signoff-lane signoff-top scan-shift xcheck levels
+SIGNOFF_STEPS = signoff-lane signoff-top scan-shift xcheck levels signoff-eco check-eco-moves scan-shift-eco levels-eco
 
 signoff:
 	@failed=""; \
@@ -312,6 +313,11 @@ signoff-lane: $(BUILD)/vqm_lane/final.gds $(LANE_VIEWS)
 
 signoff-top: $(BUILD)/murau_vqm/final.gds
 	signoff run signoff/murau_vqm.toml -j $(THREADS)
+
+# The ECO: its layout, the patched RTL and bench that it is compared with, and the whole patched netlist
+signoff-eco: $(BUILD)/murau_vqm_eco/final.gds $(BUILD)/murau_vqm_eco/1_synth.v
+	$(MAKE) eco-rtl eco-tb
+	signoff run signoff/murau_vqm_eco.toml -j $(THREADS)
 
 clean-top:
 	rm -rf $(BUILD)/murau_vqm

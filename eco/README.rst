@@ -153,8 +153,11 @@ each flop has its RTL register name. ``flow/murau_vqm_eco/eco.tcl`` then makes t
    clock, with at most six added sinks on a leaf.
 #. The flops west and east of the lane form one scan segment each, put at the end of the chain whose last flop is
    nearest. Two segments keep the chains within their 10% balance.
-#. ``repair_timing`` sizes and buffers the new logic on estimated wires. A frozen cell may change only its
-   threshold voltage there, and no frozen cell is removed.
+#. Each frozen net that feeds the new logic gets a buffer next to its driver, with the new loads below it, so that
+   the frozen net gains only one load.
+#. The new cells are legalized, and ``repair_design`` and ``repair_timing`` size and buffer them on estimated
+   wires. Repair may change only the cells and nets of the change: every frozen cell and every net with a frozen
+   pin is marked ``dont_touch`` while it runs.
 #. ``eco_finish`` legalizes only the new cells and routes the changed nets again. The shared timing stage
    (``12_timing_eco``) and the final stage follow as for every level.
 

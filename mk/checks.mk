@@ -4,7 +4,7 @@ CHECKS := build/checks
 SCAN_LANE_NETLIST ?= $(BUILD)/vqm_lane/final.v
 SCAN_TOP_NETLIST ?= $(BUILD)/murau_vqm/final.v
 
-.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-test xcheck xcheck-test
+.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-eco scan-shift-test xcheck xcheck-test
 
 # Flush every chain of each level's netlist
 scan-shift-lane:
@@ -15,6 +15,11 @@ scan-shift-top:
 	  --work $(CHECKS)/scan_shift_murau_vqm
 
 scan-shift: scan-shift-lane scan-shift-top
+
+# The ECO's top, with the same lane
+scan-shift-eco:
+	python3 scripts/scan_shift.py murau_vqm $(BUILD)/murau_vqm_eco/final.v $(SCAN_LANE_NETLIST) \
+	  --work $(CHECKS)/scan_shift_murau_vqm_eco
 
 # Run the scan check on faulty copies of the lane's netlist, and pass only if each fails for its own reason
 scan-shift-test:

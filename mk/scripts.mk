@@ -8,10 +8,14 @@ LANE_DATABASE ?= $(BUILD)/vqm_lane/final.odb
 LEVELS = TOP_SIGNOFF=$(TOP_SIGNOFF) LANE_SIGNOFF=$(LANE_SIGNOFF) TOP_DATABASE=$(TOP_DATABASE) LANE_DATABASE=$(LANE_DATABASE)
 SCRATCH := build/scripts
 
-.PHONY: levels flat-timing clock-levels levels-figures check-floorplan-final clock-pictures routed-pictures
+.PHONY: levels levels-eco flat-timing clock-levels levels-figures check-floorplan-final clock-pictures routed-pictures
 .PHONY: levels-test flat-timing-test clock-levels-test levels-figures-test
 
 levels: flat-timing clock-levels levels-figures check-floorplan-final
+
+# The same checks on the ECO's top
+levels-eco:
+	$(MAKE) levels TOP_SIGNOFF=build/signoff/murau_vqm_eco TOP_DATABASE=$(BUILD)/murau_vqm_eco/final.odb
 
 flat-timing:
 	$(LEVELS) sta -no_splash -exit scripts/flat_timing.tcl

@@ -292,13 +292,19 @@ dict for {port direction} $delta_ports {
 }
 
 # Create the cells of the ECO logic
-# Flops become scan flops of the same pins, so that they can join a chain.
+# Flops become scan flops of the same pins, so that they can join a chain. The multiply's own flops are SLVT,
+# and mask_gain, whose every bit drives a row of partial products, has the strongest drive: the multiply misses
+# the period by 85 ps on extracted wires with LVT flops of the smallest drive (eco-2).
 set created {}
 set flops {}
 foreach entry $delta_cells {
   lassign $entry name master pins
   if {$master eq "DFFHQNx1_ASAP7_75t_L"} {
-    set master SDFHx1_ASAP7_75t_L
+    switch -regexp -- $name {
+      {/mask_gain\[} {set master SDFHx4_ASAP7_75t_SL}
+      {/scaled_threshold\[} {set master SDFHx1_ASAP7_75t_SL}
+      default {set master SDFHx1_ASAP7_75t_L}
+    }
   }
   set inst [odb::dbInst_create $block [$db findMaster $master] [odb_name $name]]
   if {$inst eq "NULL"} {
@@ -655,19 +661,106 @@ dict for {side members} $segments {
   puts "ECO: [llength $order] flops $side of the lane stitched at the end of chain $best"
 }
 
+# Give each frozen net that also feeds frozen cells a buffer next to its driver, with the new loads below it
+# Repair may then size and buffer the new side freely, while the frozen net gains only one load. Buffering across
+# both kinds of load stopped repair (RSZ-3006 on the unit's reset).
+set feeding [dict create]
+foreach inst $created {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [lsearch -exact {SE SI CLK} [[$iterm getMTerm] getName]] < 0} {
+      dict set feeding [$net getName] $net
+    }
+  }
+}
+set isolated 0
+foreach net [dict values $feeding] {
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [dict exists $positions_all [[$driver getInst] getName]]} {
+    continue
+  }
+  set new_loads {}
+  set frozen_points {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    } elseif {[dict exists $positions_all [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    } else {
+      lappend frozen_points [center [$iterm getInst]]
+    }
+  }
+  if {![llength $frozen_points]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] eco_isolation_$isolated]
+  set output [new_net eco_isolation_net_$isolated]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $new_loads {
+    $iterm connect $output
+  }
+  lassign [expr {$driver ne "NULL" ? [center [$driver getInst]] : [mean $frozen_points]}] x y
+  $buffer setLocation [expr {$x - $x % $site}] $y
+  $buffer setPlacementStatus PLACED
+  lappend created $buffer
+  dict set positions_all [$buffer getName] 1
+  eco_touch $net
+  incr isolated
+}
+puts "ECO: $isolated frozen nets feed the new logic through a buffer at their driver"
+
 # Size and buffer the new logic for its clock
-# A frozen cell may only change its threshold voltage here, since it is locked in place: any other new size is
-# taken back. Frozen buffers are kept, so that no frozen cell is removed.
+# The new cells are first legalized where they were put, so that repair times them on their own wires. Repair may
+# then size and buffer the new cells and the nets between them, and nothing else. The coefficients cross the die from the
+# register bus to the masking logic, and the multiply's inputs fan out to a dozen gates each: both need buffers.
+detailed_placement
 read_constraints
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells $dont_use_cells]
+
+set repairable [dict create]
+foreach net [$block getNets] {
+  set pins [$net getITerms]
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || ![llength $pins] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set new 1
+  foreach iterm $pins {
+    if {![dict exists $positions_all [[$iterm getInst] getName]]} {
+      set new 0
+      break
+    }
+  }
+  if {$new} {
+    dict set repairable [$net getName] 1
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $repairable [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $positions_all [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "ECO: repair may change the [dict size $repairable] nets between new cells, and no frozen net or cell"
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
+
 estimate_parasitics -placement
 puts [format "ECO: setup %.1f ps at SS before repair" [worst_slack -max -corner slow]]
-repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_gate_cloning
+repair_design -slew_margin 20 -cap_margin 20
+puts [format "ECO: setup %.1f ps at SS after slew and load repair" [worst_slack -max -corner slow]]
+# The margin covers the estimates' optimism: the multiply read +15 ps on them and -85 ps once extracted (eco-2).
+repair_timing -setup -setup_margin 120 -skip_buffer_removal -skip_gate_cloning
+
+# A frozen cell may only change its threshold voltage, since it is locked in place: any other new size is taken
+# back. Frozen buffers are kept, so that no frozen cell is removed. Then the marks are lifted for the later stages.
 set restored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -680,9 +773,16 @@ foreach inst [$block getInsts] {
     incr restored
   }
 }
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 estimate_parasitics -placement
 puts [format "ECO: setup %.1f ps at SS after repair, %d frozen cells given back their size" \
   [worst_slack -max -corner slow] $restored]
+report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_electrical.txt
 
 # Legalize the new cells and route what changed
 eco_finish
