@@ -462,6 +462,24 @@ only. The records beside this file give the cause and the fix.
      -
      - +1,161 added
      -
+   * - ``eco-2``
+     - late change, repair kept to its own nets, detailed route (extracted)
+     - -84.9
+     - -0.89
+     -
+     -
+     - 0
+     - +1,349 added
+     -
+   * - ``eco-3``
+     - late change with SLVT multiply flops, final stage and GDS
+     - -10.4
+     - -0.03
+     - +5.0
+     -
+     - 0
+     - 38,662
+     - 5,776
 
 Blank cells were not recorded for that run. Records:
 
@@ -502,3 +520,6 @@ Blank cells were not recorded for that run. Records:
   signed off
 - ``eco-1.rst``: the late change spliced into the signed-off top with no frozen cell moved, and its setup miss on
   the new multiply
+- ``eco-2.rst``: the late change's repair kept to its own nets, with a buffer between each frozen net and the new
+  logic
+- ``eco-3.rst``: SLVT flops for the multiply and a setup margin for the estimates' optimism
