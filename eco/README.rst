@@ -150,7 +150,9 @@ each flop has its RTL register name. ``flow/murau_vqm_eco/eco.tcl`` then makes t
    of the frozen pins on its nets, and each gate with the flops that it drives. The multiply's result flops and
    ``mask_gain`` share one place, so that its gates stay together.
 #. Each flop is clocked from the nearest leaf of its own domain, the masking unit's gated clock or the ungated core
-   clock, with at most six added sinks on a leaf.
+   clock, with at most six added sinks on a leaf. The ``mask_gain`` flops, which launch the multiply, take the
+   clock at the input of their leaf's buffer, one buffer earlier. The multiply's flops are SLVT, and ``mask_gain``
+   has the strongest drive.
 #. The flops west and east of the lane form one scan segment each, put at the end of the chain whose last flop is
    nearest. Two segments keep the chains within their 10% balance.
 #. Each frozen net that feeds the new logic gets a buffer next to its driver, with the new loads below it, so that

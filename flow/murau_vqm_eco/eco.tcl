@@ -547,6 +547,7 @@ puts "ECO: [llength [dict get $leaves gated]] leaves of the masking unit's gated
 # Clock each new flop from the nearest leaf of its domain, at most a few more sinks on each
 set leaf_extra 6
 set added [dict create]
+set early 0
 foreach entry $flops {
   lassign $entry inst domain
   lassign [dict get $positions [$inst getName]] x y
@@ -566,11 +567,20 @@ foreach entry $flops {
   if {$best eq ""} {
     utl::error FLW 87 "no clock leaf left for [$inst getName]"
   }
+
+  # mask_gain launches the multiply, the longest path of the change: it takes the clock one buffer earlier, at
+  # the input of the leaf's buffer. Its flops then sit near the middle of the top's register arrivals, where the
+  # masking unit's leaves are the latest (eco-3).
+  set buffer [[driver_of $best] getInst]
+  if {[regexp {/mask_gain\[} [string map {\\ {}} [$inst getName]]] && [string match BUF* [[$buffer getMaster] getName]]} {
+    set best [[$buffer findITerm A] getNet]
+    incr early
+  }
   [$inst findITerm CLK] connect $best
   dict incr added [$best getName]
   eco_touch $best
 }
-puts "ECO: clocked [llength $flops] flops from [dict size $added] leaves"
+puts "ECO: clocked [llength $flops] flops from [dict size $added] clock nets, $early of them ahead of a leaf buffer"
 
 # Stitch the new flops into two chains
 # The flops west of the lane and those east of it form a segment each, ordered from the nearest neighbour, and
@@ -693,7 +703,8 @@ foreach net [dict values $feeding] {
   if {![llength $frozen_points]} {
     continue
   }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] eco_isolation_$isolated]
+  set master [expr {[llength $new_loads] >= 4 ? "BUFx8_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
+  set buffer [odb::dbInst_create $block [$db findMaster $master] eco_isolation_$isolated]
   set output [new_net eco_isolation_net_$isolated]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
@@ -709,6 +720,19 @@ foreach net [dict values $feeding] {
   incr isolated
 }
 puts "ECO: $isolated frozen nets feed the new logic through a buffer at their driver"
+
+# The frozen mask-sum flops launch the multiply as mask_gain does: they take their SLVT twins, which have the same
+# outline and pins, so that no wire changes. Sign-off read -10.4 ps from mask_sum[11] with their LVT cells (eco-3).
+set swapped 0
+for {set bit 5} {$bit <= 17} {incr bit} {
+  set flop [[driver_of [dict get $port_nets "mask_sum_n\[$bit\]"]] getInst]
+  set twin [$db findMaster [regsub {_L$} [[$flop getMaster] getName] {_SL}]]
+  if {$twin ne "NULL" && $twin ne [$flop getMaster]} {
+    $flop swapMaster $twin
+    incr swapped
+  }
+}
+puts "ECO: $swapped mask-sum flops swapped to their SLVT twins"
 
 # Size and buffer the new logic for its clock
 # The new cells are first legalized where they were put, so that repair times them on their own wires. Repair may
