@@ -299,6 +299,9 @@ power-sources: $(BUILD)/murau_vqm/3_pdn.odb
 # Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_STEPS = signoff-lane signoff-top scan-shift xcheck levels signoff-eco check-eco-moves scan-shift-eco levels-eco
 
+# Extra arguments of each signoff run, such as --record to renew runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -309,15 +312,15 @@ signoff:
 	echo "make signoff: every step passed"
 
 signoff-lane: $(BUILD)/vqm_lane/final.gds $(LANE_VIEWS)
-	signoff run signoff/vqm_lane.toml -j $(THREADS)
+	signoff run signoff/vqm_lane.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-top: $(BUILD)/murau_vqm/final.gds
-	signoff run signoff/murau_vqm.toml -j $(THREADS)
+	signoff run signoff/murau_vqm.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # The ECO: its layout, the patched RTL and bench that it is compared with, and the whole patched netlist
 signoff-eco: $(BUILD)/murau_vqm_eco/final.gds $(BUILD)/murau_vqm_eco/1_synth.v
 	$(MAKE) eco-rtl eco-tb
-	signoff run signoff/murau_vqm_eco.toml -j $(THREADS)
+	signoff run signoff/murau_vqm_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 clean-top:
 	rm -rf $(BUILD)/murau_vqm

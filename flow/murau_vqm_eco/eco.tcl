@@ -582,6 +582,38 @@ foreach entry $flops {
 }
 puts "ECO: clocked [llength $flops] flops from [dict size $added] clock nets, $early of them ahead of a leaf buffer"
 
+# The product flops take their clock through one more buffer for each leaf, placed among them
+# Their outputs have some 190 ps of setup slack into the subtraction, and the masking unit's registers are clocked
+# 20 to 30 ps before the latest of the top's (318.6 ps at SS in signoff-1), so the delay moves neither the top's
+# insertion nor its register spread.
+set delayed [dict create]
+foreach entry $flops {
+  set inst [lindex $entry 0]
+  if {[regexp {/scaled_threshold\[} [string map {\\ {}} [$inst getName]]]} {
+    dict lappend delayed [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+}
+set delay_buffers 0
+dict for {leaf sinks} $delayed {
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_SL] eco_clock_delay_$delay_buffers]
+  set output [new_net eco_clock_delay_net_$delay_buffers]
+  [$buffer findITerm A] connect [$block findNet $leaf]
+  [$buffer findITerm Y] connect $output
+  set points {}
+  foreach inst $sinks {
+    [$inst findITerm CLK] connect $output
+    lappend points [dict get $positions [$inst getName]]
+  }
+  lassign [mean $points] x y
+  $buffer setLocation [expr {$x - $x % $site}] $y
+  $buffer setPlacementStatus PLACED
+  lappend created $buffer
+  dict set positions_all [$buffer getName] 1
+  eco_touch [$block findNet $leaf]
+  incr delay_buffers
+}
+puts "ECO: the product flops take their clock through $delay_buffers delay buffers"
+
 # Stitch the new flops into two chains
 # The flops west of the lane and those east of it form a segment each, ordered from the nearest neighbour, and
 # each segment is put between the last flop of a chain and its scan_out buffer. Two segments keep the chains within
@@ -780,8 +812,23 @@ estimate_parasitics -placement
 puts [format "ECO: setup %.1f ps at SS before repair" [worst_slack -max -corner slow]]
 repair_design -slew_margin 20 -cap_margin 20
 puts [format "ECO: setup %.1f ps at SS after slew and load repair" [worst_slack -max -corner slow]]
-# The margin covers the estimates' optimism: the multiply read +15 ps on them and -85 ps once extracted (eco-2).
-repair_timing -setup -setup_margin 120 -skip_buffer_removal -skip_gate_cloning
+# The margin covers the estimates' optimism: the multiply read +15 ps on them and -85 ps once extracted (eco-2),
+# and +120 ps against -6 ps (eco-5). Repair stops where sizing gives out, so the margin is a ceiling.
+# The worst of the whole top, which the stage prints, is a frozen net read as unrouted, so the multiply's own
+# slack is printed too. Repair puts its buffers and larger cells where the old ones stood, on top of others, so
+# each round is legalized and timed again before the next.
+proc product_slack {} {
+  set path [find_timing_paths -path_delay max -to [get_pins -hierarchical u_dlm/u_mask/scaled_threshold*/D]]
+  format %.1f [get_property $path slack]
+}
+puts "ECO: multiply [product_slack] ps at SS before setup repair"
+foreach round {1 2} {
+  repair_timing -setup -setup_margin 170 -skip_buffer_removal -skip_gate_cloning
+  set repaired [product_slack]
+  detailed_placement
+  estimate_parasitics -placement
+  puts "ECO: multiply $repaired ps at SS after setup repair round $round, [product_slack] ps once legalized"
+}
 
 # A frozen cell may only change its threshold voltage, since it is locked in place: any other new size is taken
 # back. Frozen buffers are kept, so that no frozen cell is removed. Then the marks are lifted for the later stages.
