@@ -1238,3 +1238,27 @@ in one cycle.
 
 The reference model takes the four coefficients of each frame as an input, with the reset values as its default,
 and reproduces every frozen case exactly with them.
+
+Timing of the multiply
+^^^^^^^^^^^^^^^^^^^^^^
+
+The multiply and its limit take 17 levels of logic from ``mask_gain`` and the mask sum to ``scaled_threshold``,
+the longest path of the change. On the routed layout it meets the period only with three measures, which the ECO
+stage makes (runs ``eco-2`` to ``eco-7``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - measure
+     - reason
+   * - ``mask_gain`` flops in SLVT at drive 4, clocked at the input of their leaf's buffer
+     - each bit drives a row of partial products, and the earlier clock gains about 20 ps at SS
+   * - the 13 frozen mask-sum flops swapped to their SLVT twins
+     - same outline and pins, so no wire changes; about 15 ps faster from clock to output
+   * - a ``BUFx2`` clock delay in front of the ``scaled_threshold`` flops on each leaf
+     - their outputs have about 190 ps of setup slack into the subtraction, and the masking unit's registers are
+       clocked 20 to 30 ps before the top's latest (318.6 ps at SS), so the delay leaves the top's insertion and
+       register spread as they are
+
+The delay costs hold at ``scaled_threshold``; the last-violations stage buffers those paths.

@@ -480,6 +480,24 @@ only. The records beside this file give the cause and the fix.
      - 0
      - 38,662
      - 5,776
+   * - ``eco-5``
+     - late change with both launch sides faster, final stage, GDS and sign-off (slack only failed)
+     - -1.2
+     - -0.003
+     - +5.0
+     -
+     - 0
+     - 38,664
+     - 5,776
+   * - ``eco-7``
+     - late change with a clock delay at the product flops, detailed route (extracted)
+     - +6.7
+     - 0
+     - -36.9 before hold repair
+     -
+     - 0
+     - +1,383 added
+     -
 
 Blank cells were not recorded for that run. Records:
 
@@ -523,3 +541,5 @@ Blank cells were not recorded for that run. Records:
 - ``eco-2.rst``: the late change's repair kept to its own nets, with a buffer between each frozen net and the new
   logic
 - ``eco-3.rst``: SLVT flops for the multiply and a setup margin for the estimates' optimism
+- ``eco-5.rst``: ``eco-3``'s sign-off, and both launch sides of the multiply made faster (``eco-4`` stopped)
+- ``eco-7.rst``: the repair's ceiling (``eco-6`` trials), and a clock delay at the product flops
