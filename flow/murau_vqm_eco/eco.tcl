@@ -705,9 +705,13 @@ dict for {side members} $segments {
 
 # Give each frozen net that also feeds frozen cells a buffer next to its driver, with the new loads below it
 # Repair may then size and buffer the new side freely, while the frozen net gains only one load. Buffering across
-# both kinds of load stopped repair (RSZ-3006 on the unit's reset).
+# both kinds of load stopped repair (RSZ-3006 on the unit's reset). The clock delay buffers stay on their leaves:
+# buffered again, the product flops were clocked at up to 356 ps, over the 350 ps limit (eco-7).
 set feeding [dict create]
 foreach inst $created {
+  if {[string match eco_clock_delay_* [$inst getName]]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$iterm isInputSignal] && [lsearch -exact {SE SI CLK} [[$iterm getMTerm] getName]] < 0} {
