@@ -19,15 +19,15 @@ murau_vqm,wire_length_um,228169
 vqm_lane,bench_pairs_per_kcycle,760
 vqm_lane,bench_score_latency,1547
 vqm_lane,bench_turnaround_cycles,1236
-vqm_lane,cell_area_um2,5337.84
+vqm_lane,cell_area_um2,5336.44
 vqm_lane,core_area_um2,25324.4
 vqm_lane,die_area_um2,25669.8
 vqm_lane,excepted_endpoints,0
 vqm_lane,exceptions,2
-vqm_lane,hold_slack_ns,0.009624
+vqm_lane,hold_slack_ns,0.000183
 vqm_lane,period_ns,0.833
-vqm_lane,power_mw,63.9404
-vqm_lane,setup_slack_ns,0.016499
+vqm_lane,power_mw,63.8765
+vqm_lane,setup_slack_ns,0.023422
 vqm_lane,synth_cells,32776
 vqm_lane,timed_endpoints,20922
-vqm_lane,wire_length_um,260211
+vqm_lane,wire_length_um,262912
