@@ -1,4 +1,4 @@
-# Lane views for the top level
+# Timing and physical views of a level
 
 source flow/load.tcl
 source flow/extract.tcl
@@ -14,6 +14,8 @@ if {[info exists ::env(INTERIM_STAGE)]} {
 } else {
   load_stage $build/final.odb $corner
 }
+# The views take the design's own name, which an ECO keeps from the level that it was made from
+set view [[ord::get_db_block] getName]
 set ::clock_tree_built 1
 read_constraints -no_driver
 set_propagated_clock [all_clocks]
@@ -26,17 +28,17 @@ if {[info exists ::env(INTERIM_STAGE)]} {
   estimate_parasitics -global_routing
 } else {
   # Time on extracted wires
-  extract_layout $build/${level}_$corner.spef
+  extract_layout $build/${view}_$corner.spef
 }
 
 # Write this corner's timing view, alone in its session so that no other corner's delays leak into it
-write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
-puts "Wrote $build/${level}_$corner.lib"
+write_timing_model -library_name ${view}_$corner -cell_name $view $build/${view}_$corner.lib
+puts "Wrote $build/${view}_$corner.lib"
 
 # Write the physical view once, blocking every layer that the lane uses, and the registers' mean clock arrival,
 # which the top level's tree balances against
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+  write_abstract_lef -bloat_occupied_layers $build/$view.lef
 
   # Cover the whole die on every layer up to the top signal layer
   # The bloated shapes end where the level's own shapes end, short of the die edge, and a layer without
@@ -53,15 +55,15 @@ if {$corner eq "slow"} {
     }
   }
   append obstructions "  END\n"
-  set file [open $build/$level.lef]
+  set file [open $build/$view.lef]
   set text [read $file]
   close $file
   if {![regsub {  OBS\n.*?  END\n} $text $obstructions text]} {
-    utl::error FLW 50 "the abstract of $level has no obstructions"
+    utl::error FLW 50 "the abstract of $view has no obstructions"
   }
-  set file [open $build/$level.lef w]
+  set file [open $build/$view.lef w]
   puts -nonewline $file $text
   close $file
-  puts "Wrote $build/$level.lef, blocked over the die from M1 to [lindex $signal_layers end]"
+  puts "Wrote $build/$view.lef, blocked over the die from M1 to [lindex $signal_layers end]"
   report_clock_tree abstract
 }

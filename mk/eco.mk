@@ -81,6 +81,13 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(BLOCKS_DIR)/vqm_lane/final.gds
 	  -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/gds.log; exit 1; }
 
+# The ECO's views, named as the frozen top's, for the hand-off
+$(ECO_BUILD)/murau_vqm_slow.lib $(ECO_BUILD)/murau_vqm.lef &: $(ECO_BUILD)/final.odb $(BUILD)/stamps/murau_vqm_eco/abstract
+	CORNER=slow $(call STAGE,murau_vqm_eco,flow/abstract.tcl)
+
+$(ECO_BUILD)/murau_vqm_%.lib: $(ECO_BUILD)/final.odb $(BUILD)/stamps/murau_vqm_eco/abstract
+	CORNER=$* $(call STAGE,murau_vqm_eco,flow/abstract.tcl)
+
 eco-timing: $(ECO_BUILD)/12_timing_eco.odb
 eco-final: $(ECO_BUILD)/final.odb
 eco-gds: $(ECO_BUILD)/final.gds

@@ -67,3 +67,37 @@ Result
      -
 
 The whole sign-off of this ECO is part of ``signoff-2``.
+
+Follow-up: ``eco-8``
+--------------------
+
+A partial sign-off of this layout failed ``frozen`` on the clock tree:
+
+.. code-block:: text
+
+   fail clock_tree: 4 changes: eco_isolation_83 (added), eco_isolation_84 (added), eco_isolation_85 (added),
+   eco_isolation_86 (added)
+
+The isolation step, which runs after the clock delay buffers are made, took each delay buffer's leaf net for a
+frozen net that feeds the change, and put a ``BUFx8`` or ``BUFx4`` between the leaf and the delay buffer. A probe of
+the clock arrivals on this layout's extracted wires (midway between early and late, as ``make clock-levels``
+measures) then read the product flops at 337 to 356 ps, over the 350 ps insertion limit, where the top's registers
+end at 318.6 ps. The worst setup path had moved to a frozen path into ``mask_sum[16]`` (+6.6 ps).
+
+``eco-8`` (commit decda54) leaves the delay buffers out of the isolation step, and ran ``make eco-layout eco-gds
+THREADS=8`` in the same folder:
+
+.. code-block:: text
+
+   ECO: the product flops take their clock through 4 delay buffers
+   ECO: multiply 9.4 ps at SS before setup repair
+   ECO: multiply 139.1 ps at SS after setup repair round 1, 128.9 ps once legalized
+   ECO: multiply 132.3 ps at SS after setup repair round 2, 132.2 ps once legalized
+   ECO: 1352 cells added, 0 moved, 13 resized, 1482 nets to route again
+   route_violations 0
+   Before: setup 10.4 ps at SS, hold -16.2 ps
+   After hold repair: setup 10.4 ps at SS, hold 5.1 ps
+   ECO: 24 cells added, 0 moved, 0 resized, 44 nets to route again
+
+Its final stage read setup met, hold +5.0 ps, 38,669 cells, 21.3% of them SLVT at the top alone. Its whole
+sign-off and the project's checks on it are in ``signoff-2``.
