@@ -1258,7 +1258,8 @@ stage makes (runs ``eco-2`` to ``eco-7``):
      - same outline and pins, so no wire changes; about 15 ps faster from clock to output
    * - a ``BUFx2`` clock delay in front of the ``scaled_threshold`` flops on each leaf
      - their outputs have about 190 ps of setup slack into the subtraction, and the masking unit's registers are
-       clocked 20 to 30 ps before the top's latest (318.6 ps at SS), so the delay leaves the top's insertion and
-       register spread as they are
+       clocked 20 to 30 ps before the top's latest (318.6 ps at SS). The delay came out at about 40 ps: insertion
+       is 339.9 ps, under 350, but the top's register spread grows to 75.6 ps, over its 60 ps share in `Budget`_
+       (open)
 
 The delay costs hold at ``scaled_threshold``; the last-violations stage buffers those paths.

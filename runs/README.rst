@@ -498,6 +498,33 @@ only. The records beside this file give the cause and the fix.
      - 0
      - +1,383 added
      -
+   * - ``signoff-2`` lane
+     - whole sign-off, built from an empty folder: PASS, 26 checks
+     - +23.4
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 39,122
+     - 5,336
+   * - ``signoff-2`` top
+     - whole sign-off, built from an empty folder: PASS, 28 checks
+     - +19.9
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 37,309
+     - 5,588
+   * - ``eco-8``
+     - late change, whole sign-off: PASS, 29 checks; top spread 75.6 ps over its share
+     - +10.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 38,669
+     - 5,777
 
 Blank cells were not recorded for that run. Records:
 
@@ -542,4 +569,6 @@ Blank cells were not recorded for that run. Records:
   logic
 - ``eco-3.rst``: SLVT flops for the multiply and a setup margin for the estimates' optimism
 - ``eco-5.rst``: ``eco-3``'s sign-off, and both launch sides of the multiply made faster (``eco-4`` stopped)
-- ``eco-7.rst``: the repair's ceiling (``eco-6`` trials), and a clock delay at the product flops
+- ``eco-7.rst``: the repair's ceiling (``eco-6`` trials), a clock delay at the product flops, and ``eco-8``
+- ``signoff-2.rst``: both levels built from an empty folder and signed off, and the late change's sign-off and
+  project checks

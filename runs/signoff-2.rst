@@ -57,3 +57,81 @@ eco-gds`` beside the frozen steps. A sign-off of the same layout in another fold
 first checks, had already failed ``frozen`` on four isolation buffers in the clock tree, and a probe of the clock
 arrivals on its extracted wires read the product flops at up to 356 ps, over the 350 ps limit (``eco-7``). The run
 was therefore stopped there, and the ECO's steps went to ``eco-8``.
+
+The late change
+---------------
+
+``eco-8`` was built at commit decda54 by ``make eco-layout eco-gds THREADS=8`` in the folder of ``signoff-1``, on
+that run's signed-off top, which is byte for byte the top of this run. Its sign-off ran there at the same commit
+(``signoff run signoff/murau_vqm_eco.toml -j 9 --record``, 03:17 to 03:43 UTC):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 16 changes
+           note: clock_tree: frozen.except allows 149 changes
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed      27 of 30 and 18 of 20 caught
+   PASS  drc          3 of 3 items passed
+   PASS  goals        6 of 6 items passed      frozen_cells_moved_pct=0.042885
+   SIGNOFF PASS murau_vqm_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+``make check-eco-moves`` passed (no standard cell or macro moved, die area and all 241 pins unchanged), and ``make
+scan-shift-eco`` shifted all eight chains exactly (1,334 to 1,439 flops). ``make THREADS=4 handoff-eco`` wrote the
+ECO's views at dc539a4, which adds the rules for them; its first try, which named the final database as old on
+make's command line, ran the ECO's final stage again during the sign-off, whose own copy of the database had been
+taken a minute before. The rerun's DEF equals the signed-off one but for the escaping of names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - frozen top
+     - ECO top
+   * - setup slack, SS
+     - +19.9 ps
+     - +10.1 ps
+   * - hold slack, FF
+     - +5.4 ps
+     - +5.1 ps
+   * - static drop of the top, worse rail
+     - 1.33%
+     - 1.33%
+   * - power, TT
+     - 95.3 mW
+     - 95.7 mW
+   * - standard cells
+     - 37,309
+     - 38,669
+   * - frozen cells moved or removed
+     -
+     - 16 removed (0.04%), 0 moved
+
+Not done
+--------
+
+No single ``make signoff`` ran at one commit from an empty folder through the ECO. The frozen levels were built
+from an empty folder at 12f8be3 and signed off by ``make signoff`` at 0aa688f; the ECO was built and signed off at
+decda54 in the folder of ``signoff-1``. No frozen source changed between these commits, and the frozen layouts of
+both folders are the same byte for byte.
+
+After the run, only a comment of ``flow/murau_vqm_eco/eco.tcl`` changed (the delay's measured size), which makes
+``make`` build the ECO again from the frozen top in a folder that holds the ``eco-8`` layout.
+
+``make levels-eco`` on ``eco-8``: flat timing passes (setup +10.1 ps at SS, hold +0.2 ps at FF in function, and
+both shift corners), and ``make clock-levels`` fails on the specification's share of the top's register spread:
+
+.. code-block:: text
+
+   func/slow: top: register skew 75.6 ps, mean 285.6 ps
+   func/slow: all: insertion 339.9 ps, skew 75.6 ps, of which the memories add 0.0 ps
+   FAIL clock_levels: slow top_skew_ps 75.6 over 60
+
+The product flops' delay buffers add about 40 ps, where about 20 ps was planned, so those flops are clocked after
+every other register of the top. Insertion and skew across levels meet the requirements' 350 ps and 80 ps. The
+summed figures pass (SLVT 20.4% over both levels, drop 1.77%), and the floorplan check fails only its utilization
+(49.9%), as in the frozen design.

@@ -584,8 +584,8 @@ puts "ECO: clocked [llength $flops] flops from [dict size $added] clock nets, $e
 
 # The product flops take their clock through one more buffer for each leaf, placed among them
 # Their outputs have some 190 ps of setup slack into the subtraction, and the masking unit's registers are clocked
-# 20 to 30 ps before the latest of the top's (318.6 ps at SS in signoff-1), so the delay moves neither the top's
-# insertion nor its register spread.
+# 20 to 30 ps before the latest of the top's (318.6 ps at SS in signoff-1). The delay was planned at about 20 ps;
+# it came out at about 40 ps, which keeps insertion under 350 ps but widens the top's register spread (eco-8).
 set delayed [dict create]
 foreach entry $flops {
   set inst [lindex $entry 0]
