@@ -582,37 +582,10 @@ foreach entry $flops {
 }
 puts "ECO: clocked [llength $flops] flops from [dict size $added] clock nets, $early of them ahead of a leaf buffer"
 
-# The product flops take their clock through one more buffer for each leaf, placed among them
-# Their outputs have some 190 ps of setup slack into the subtraction, and the masking unit's registers are clocked
-# 20 to 30 ps before the latest of the top's (318.6 ps at SS in signoff-1). The delay was planned at about 20 ps;
-# it came out at about 40 ps, which keeps insertion under 350 ps but widens the top's register spread (eco-8).
-set delayed [dict create]
-foreach entry $flops {
-  set inst [lindex $entry 0]
-  if {[regexp {/scaled_threshold\[} [string map {\\ {}} [$inst getName]]]} {
-    dict lappend delayed [[[$inst findITerm CLK] getNet] getName] $inst
-  }
-}
-set delay_buffers 0
-dict for {leaf sinks} $delayed {
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_SL] eco_clock_delay_$delay_buffers]
-  set output [new_net eco_clock_delay_net_$delay_buffers]
-  [$buffer findITerm A] connect [$block findNet $leaf]
-  [$buffer findITerm Y] connect $output
-  set points {}
-  foreach inst $sinks {
-    [$inst findITerm CLK] connect $output
-    lappend points [dict get $positions [$inst getName]]
-  }
-  lassign [mean $points] x y
-  $buffer setLocation [expr {$x - $x % $site}] $y
-  $buffer setPlacementStatus PLACED
-  lappend created $buffer
-  dict set positions_all [$buffer getName] 1
-  eco_touch [$block findNet $leaf]
-  incr delay_buffers
-}
-puts "ECO: the product flops take their clock through $delay_buffers delay buffers"
+# The product flops take their leaf's clock as the other new flops do
+# A delay buffer in front of them (eco-7, eco-8) gave the multiply about 30 ps more, but clocked them up to 340 ps,
+# 20 ps after the top's latest register, and widened the top's register spread to 75.6 ps against its 60 ps share.
+# The multiply now gains that time from sizing on calibrated wires, below.
 
 # Stitch the new flops into two chains
 # The flops west of the lane and those east of it form a segment each, ordered from the nearest neighbour, and
@@ -705,13 +678,9 @@ dict for {side members} $segments {
 
 # Give each frozen net that also feeds frozen cells a buffer next to its driver, with the new loads below it
 # Repair may then size and buffer the new side freely, while the frozen net gains only one load. Buffering across
-# both kinds of load stopped repair (RSZ-3006 on the unit's reset). The clock delay buffers stay on their leaves:
-# buffered again, the product flops were clocked at up to 356 ps, over the 350 ps limit (eco-7).
+# both kinds of load stopped repair (RSZ-3006 on the unit's reset).
 set feeding [dict create]
 foreach inst $created {
-  if {[string match eco_clock_delay_* [$inst getName]]} {
-    continue
-  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$iterm isInputSignal] && [lsearch -exact {SE SI CLK} [[$iterm getMTerm] getName]] < 0} {
@@ -812,12 +781,26 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
 
+# Estimate the new wires as extraction reads them
+# The new cells sit among frozen wires, so their nets take the lower layers and go round. On the eco-8 layout the
+# multiply read +125.9 ps with the kit's wire values and +19.2 ps once extracted; with 1.5 times the resistance and
+# 1.6 times the capacitance per micron it read +19.3 ps.
+set file [open $::platform/setRC.tcl]
+set found [regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $file] -> resistance capacitance]
+close $file
+if {!$found} {
+  utl::error FLW 91 "no signal wire values found in the platform's setRC.tcl"
+}
+set_wire_rc -signal -resistance [expr {1.5 * $resistance}] -capacitance [expr {1.6 * $capacitance}]
+puts "ECO: new wires estimated at 1.5 times the kit's resistance and 1.6 times its capacitance"
+
 estimate_parasitics -placement
 puts [format "ECO: setup %.1f ps at SS before repair" [worst_slack -max -corner slow]]
 repair_design -slew_margin 20 -cap_margin 20
 puts [format "ECO: setup %.1f ps at SS after slew and load repair" [worst_slack -max -corner slow]]
-# The margin covers the estimates' optimism: the multiply read +15 ps on them and -85 ps once extracted (eco-2),
-# and +120 ps against -6 ps (eco-5). Repair stops where sizing gives out, so the margin is a ceiling.
+# With the kit's wire values the estimates read the multiply 100 ps or more above extraction (eco-2, eco-5, eco-8),
+# and a margin of 170 ps stood in for that. On calibrated wires the margin only covers what moves once the new
+# cells are legalized and routed. Repair stops where sizing gives out, so the margin is a ceiling.
 # The worst of the whole top, which the stage prints, is a frozen net read as unrouted, so the multiply's own
 # slack is printed too. Repair puts its buffers and larger cells where the old ones stood, on top of others, so
 # each round is legalized and timed again before the next.
@@ -827,7 +810,7 @@ proc product_slack {} {
 }
 puts "ECO: multiply [product_slack] ps at SS before setup repair"
 foreach round {1 2} {
-  repair_timing -setup -setup_margin 170 -skip_buffer_removal -skip_gate_cloning
+  repair_timing -setup -setup_margin 60 -skip_buffer_removal -skip_gate_cloning
   set repaired [product_slack]
   detailed_placement
   estimate_parasitics -placement
