@@ -1244,7 +1244,7 @@ Timing of the multiply
 
 The multiply and its limit take 17 levels of logic from ``mask_gain`` and the mask sum to ``scaled_threshold``,
 the longest path of the change. On the routed layout it meets the period only with three measures, which the ECO
-stage makes (runs ``eco-2`` to ``eco-7``):
+stage makes (runs ``eco-2`` to ``eco-9``):
 
 .. list-table::
    :header-rows: 1
@@ -1256,10 +1256,12 @@ stage makes (runs ``eco-2`` to ``eco-7``):
      - each bit drives a row of partial products, and the earlier clock gains about 20 ps at SS
    * - the 13 frozen mask-sum flops swapped to their SLVT twins
      - same outline and pins, so no wire changes; about 15 ps faster from clock to output
-   * - a ``BUFx2`` clock delay in front of the ``scaled_threshold`` flops on each leaf
-     - their outputs have about 190 ps of setup slack into the subtraction, and the masking unit's registers are
-       clocked 20 to 30 ps before the top's latest (318.6 ps at SS). The delay came out at about 40 ps: insertion
-       is 339.9 ps, under 350, but the top's register spread grows to 75.6 ps, over its 60 ps share in `Budget`_
-       (open)
+   * - setup repair of the new cells with their wires estimated at 1.5 times the kit's resistance and 1.6 times its
+       capacitance per micron
+     - the new nets run between frozen wires on the lower layers. With the kit's values the estimate read the
+       multiply about 106 ps above extraction on the ``eco-8`` layout (+125.9 against +19.2 ps), so repair left
+       small gates on long nets. These factors read +19.3 ps on that layout.
 
-The delay costs hold at ``scaled_threshold``; the last-violations stage buffers those paths.
+The ``scaled_threshold`` flops take their leaf's clock as the other new flops do. In ``eco-7`` and ``eco-8`` a
+``BUFx2`` clock delay in front of them gave the multiply about 30 ps more, but clocked them at up to 340 ps, and
+the top's register spread grew to 75.6 ps against its 60 ps share in `Budget`_.

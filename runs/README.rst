@@ -525,6 +525,16 @@ only. The records beside this file give the cause and the fix.
      - 0
      - 38,669
      - 5,777
+   * - ``eco-9``
+     - late change without clock delay, repair on calibrated wires, whole sign-off: PASS, 29 checks; clocks across
+       levels met
+     - +6.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 38,824
+     - 5,803
 
 Blank cells were not recorded for that run. Records:
 
@@ -572,3 +582,5 @@ Blank cells were not recorded for that run. Records:
 - ``eco-7.rst``: the repair's ceiling (``eco-6`` trials), a clock delay at the product flops, and ``eco-8``
 - ``signoff-2.rst``: both levels built from an empty folder and signed off, and the late change's sign-off and
   project checks
+- ``eco-9.rst``: the product flops on their leaves, the ECO's repair on wires calibrated to extraction, and its
+  sign-off with the top's register spread back within its share
