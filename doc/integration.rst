@@ -157,7 +157,7 @@ synchronizer. They are bounded to one core period with no hold check. In ``shift
 200 MHz waveform, because the chains pass from the ``hclk`` tree to the ``clk`` tree.
 
 The clock trees are inside the block. At the slow corner the top's registers see ``clk`` on average 282.2 ps after
-the pin (``make clock-levels`` on ``signoff-2``). The targets are at most 350 ps of insertion and 80 ps of skew from
+the pin (``make clock-levels`` on ``signoff-3``). The targets are at most 350 ps of insertion and 80 ps of skew from
 the ``clk`` pin to every register and memory clock pin of both levels, and the routed levels reach 318.6 ps and
 56.1 ps. Account for the measured insertion when you balance the chip's tree to the block.
 
@@ -211,7 +211,7 @@ constrained as driven by ``BUFx2_ASAP7_75t_L`` and every output as loaded with 4
      - one core period to the synchronizer, no hold check
 
 The minimum input and output delay is 0 ps on every port. The block meets every port budget in both modes at SS and
-FF in ``signoff-2``, with ``m_axis_blur_tready`` registered in the output stage.
+FF in ``signoff-3``, with ``m_axis_blur_tready`` registered in the output stage.
 
 Resets and modes
 ----------------
@@ -268,30 +268,30 @@ The 3% drop limit per rail is shared as 2.4% for the top and 0.6% for the lane, 
    * - static drop, top
      - 2.4%
      - 1.33% (VSS)
-     - ``signoff-2``
+     - ``signoff-3``
    * - static drop, lane
      - 0.6%
      - 0.45% (VSS)
-     - ``signoff-2``
+     - ``signoff-3``
    * - static drop, levels added
      - 3%
      - 1.77% (VSS)
-     - ``make levels-figures`` (``signoff-2``)
+     - ``make levels-figures`` (``signoff-3``)
    * - power of the block on the sustained workload at 1.2 GHz
      -
      - 95.3 mW at the typical corner, with the lane
-     - ``signoff-2``
+     - ``signoff-3``
    * - power of the lane on the same workload
      -
      - 63.9 mW at the typical corner
-     - ``signoff-2``
+     - ``signoff-3``
 
 ECO figures
 -----------
 
 The ECO is built on the frozen top's routed database (``make eco-layout eco-gds``) and signed off with
-``signoff/murau_vqm_eco.toml`` in run ``eco-8`` (records ``runs/eco-7.rst`` and ``runs/signoff-2.rst``). Its
-outline, pins, macro placement and lane are the frozen design's.
+``signoff/murau_vqm_eco.toml`` in the clean sign-off run ``signoff-3`` (records ``runs/eco-9.rst`` and
+``runs/signoff-3.rst``). Its outline, pins, macro placement and lane are the frozen design's.
 
 .. list-table::
    :header-rows: 1
@@ -302,10 +302,10 @@ outline, pins, macro placement and lane are the frozen design's.
      - ECO top
    * - standard cells
      - 37,309
-     - 38,669 (1,376 added, 16 removed, 0 moved)
+     - 38,824 (1,531 added, 16 removed, 0 moved)
    * - setup slack at SS, hold slack at FF
      - +19.9 ps, +5.4 ps
-     - +10.1 ps, +5.1 ps
+     - +6.7 ps, +5.1 ps
    * - static drop of the top, worse rail
      - 1.33%
      - 1.33%
@@ -314,17 +314,16 @@ outline, pins, macro placement and lane are the frozen design's.
      - 95.7 mW
    * - clock insertion and skew across levels, SS
      - 318.6 ps, 56.1 ps
-     - 339.9 ps, 75.6 ps (``make levels-eco``)
+     - 320.4 ps, 55.1 ps (``make levels-eco``)
    * - scan chains
      - 8 of 1,334 or 1,335 flops
      - 8 of 1,334 to 1,439 flops
    * - flat timing, setup at SS and hold at FF
      - +19.9 ps, +0.2 ps
-     - +10.1 ps, +0.2 ps
+     - +6.7 ps, +0.2 ps
 
-The ECO's product flops are clocked late on purpose, through a delay buffer on each of their leaves, so the top's
-register spread at SS is 75.6 ps, against 56.1 ps in the frozen design and the specification's share of 60 ps. The
-requirements' 80 ps across levels holds. Balance your chip's tree to the block's clock pin as for the frozen design.
+The ECO's new flops join the existing clock leaves, so its clock insertion and spread stay close to the frozen
+design's. Balance your chip's tree to the block's clock pin as for the frozen design.
 
 ``make check-eco-moves`` compares the ECO's database with the frozen one. It passes when at most 3% of the frozen
 design's standard cells have moved, turned or been removed (filler and decap cells are not counted, since the ECO
@@ -335,13 +334,13 @@ passes, and against a copy with one detail-loss memory moved by 2 um, which fail
 What was run and what rests on estimates
 -----------------------------------------
 
-Both levels are signed off from an empty build folder (run ``signoff-2``): the lane's whole sign-off ends in
-SIGNOFF PASS with 26 checks and the top's with 28. On the same layouts flat timing across the levels, the clocks
-across levels (318.6 ps insertion, 56.1 ps skew at SS), the scan shift simulation, the four-state reset check and
-the summed figures pass. The final floorplan check passes except its utilization, 49.6% of the locked core against
-52% +- 2. The ECO's whole sign-off ends in SIGNOFF PASS with 29 checks (``eco-8``), and its cell-move check, scan
-shift and cross-level checks pass. The frozen design's views come from the folder of ``signoff-2`` and the ECO's
-from that of ``signoff-1``; the frozen layouts of the two folders are the same byte for byte.
+Both levels and the ECO are built and signed off by one ``make signoff`` from an empty build folder (run
+``signoff-3``): the lane's whole sign-off ends in SIGNOFF PASS with 26 checks, the top's with 28 and the ECO's with
+29. On the same layouts flat timing across the levels, the clocks across levels (318.6 ps insertion and 56.1 ps skew
+at SS for the frozen design, 320.4 ps and 55.1 ps for the ECO), the scan shift simulation, the four-state reset
+check, the ECO's cell-move check and the summed figures pass. The final floorplan check passes except its
+utilization, 49.6% of the locked core against 52% +- 2 (50.0% with the ECO). Both sets of views come from the
+folder of that run.
 
 These figures rest on estimates:
 

@@ -19,21 +19,21 @@ murau_vqm,wire_length_um,228169
 murau_vqm_eco,bench_pairs_per_kcycle,760
 murau_vqm_eco,bench_score_latency,1547
 murau_vqm_eco,bench_turnaround_cycles,1236
-murau_vqm_eco,cell_area_um2,5776.87
+murau_vqm_eco,cell_area_um2,5802.81
 murau_vqm_eco,core_area_um2,60214.2
 murau_vqm_eco,die_area_um2,61308.9
 murau_vqm_eco,excepted_endpoints,219
 murau_vqm_eco,exceptions,11
 murau_vqm_eco,frame_cycles_4k,1.2573e+07
 murau_vqm_eco,frozen_cells_moved_pct,0.0428851
-murau_vqm_eco,hold_slack_ns,0.005098
+murau_vqm_eco,hold_slack_ns,0.005058
 murau_vqm_eco,max_delays_ns,5.833
 murau_vqm_eco,period_ns,0.833
-murau_vqm_eco,power_mw,95.6844
-murau_vqm_eco,setup_slack_ns,0.010112
+murau_vqm_eco,power_mw,95.6905
+murau_vqm_eco,setup_slack_ns,0.006725
 murau_vqm_eco,synth_cells,34271
 murau_vqm_eco,timed_endpoints,26672
-murau_vqm_eco,wire_length_um,259413
+murau_vqm_eco,wire_length_um,259815
 vqm_lane,bench_pairs_per_kcycle,760
 vqm_lane,bench_score_latency,1547
 vqm_lane,bench_turnaround_cycles,1236
