@@ -65,7 +65,7 @@
     "seconds": 40,
     "instance": "dut.u_lane",
     "plusargs": [
-      "+test=workload"
+      "+test=workload", "+test=gain"
     ]
   },
   "spec": "doc/specification.rst",

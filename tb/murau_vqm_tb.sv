@@ -52,6 +52,13 @@ module murau_vqm_tb;
   localparam int RESET_WAIT_CYCLES = 600;
   localparam int HRESETN_READY_PERCENT = 60;
 
+  // sparse pairs and source pauses
+  localparam int DRAIN_CYCLES = 100;
+  localparam int SPARSE_ROW = 3;
+  localparam int SPARSE_GAP = 30;
+  localparam int SPARSE_PAUSE = 150;
+  localparam int SPARSE_PAUSE_EVERY = 4;
+
   // bench timing
   localparam real DRIVE_NS = 0.1;
   localparam real SAMPLE_NS = 0.05;
@@ -189,6 +196,7 @@ module murau_vqm_tb;
   bit pair_produces [0:MAX_PAIRS-1];
   int row_coarse_beats [0:MAX_PAIRS-1];
   int row_coarse_total [0:MAX_PAIRS-1];
+  bit pair_sparse [0:MAX_PAIRS-1];
   int frame_pair_start [0:MAX_FRAMES];
   int frame_eof_pair [0:MAX_FRAMES-1];
   bit frame_first [0:MAX_FRAMES-1];
@@ -227,6 +235,9 @@ module murau_vqm_tb;
   int pix_early_pairs;
   int pix_restart_index;
   int pix_frame;
+  bit pix_sparse;
+  int pix_sparse_count;
+  int pix_sparse_pauses;
   int interior_taken;
   int nonfirst_interior_taken;
   int blur_owed;
@@ -293,6 +304,9 @@ module murau_vqm_tb;
   int blur_drains;
   int blur_drain_samples;
   int blur_hresetn_waits;
+  int drain_quiet;
+  int drain_checks;
+  int drain_sparse_checks;
   logic [17:0] blur_port_early;
   logic [40:0] score_port_early;
   logic [1:0] ready_port_early;
@@ -498,6 +512,7 @@ module murau_vqm_tb;
       end
       pair_interior[i] = column >= 16 && column < width - 16;
       pair_produces[i] = row >= 2 && column >= 18 && column < width - 14;
+      pair_sparse[i] = pix_sparse && row == SPARSE_ROW;
       if (pair_interior[i]) frame_interior[frame]++;
       if (user[12]) frame_eof_pair[frame] = i;
       row_coarse_beats[i] = 0;
@@ -605,6 +620,9 @@ module murau_vqm_tb;
     pix_early_pairs = 0;
     pix_restart_index = 0;
     pix_frame = 0;
+    pix_sparse = 0;
+    pix_sparse_count = 0;
+    pix_sparse_pauses = 0;
     interior_taken = 0;
     nonfirst_interior_taken = 0;
     blur_owed = 0;
@@ -663,6 +681,9 @@ module murau_vqm_tb;
     blur_drains = 0;
     blur_drain_samples = 0;
     blur_hresetn_waits = 0;
+    drain_quiet = 0;
+    drain_checks = 0;
+    drain_sparse_checks = 0;
     blur_port_early = 0;
     score_port_early = 0;
     ready_port_early = 0;
@@ -808,6 +829,7 @@ module murau_vqm_tb;
 
   function automatic void drive_core();
     logic [51:0] pair;
+    int fired;
 
     // pixel stream
     if (pix_restart) begin
@@ -822,6 +844,17 @@ module murau_vqm_tb;
       if (pix_fire_eof && pix_pause_after_eof > 0) begin
         pix_gap = pix_pause_after_eof;
         pix_pausing = 1;
+      end
+
+      // leave a gap after each pair of a sparse row, and pause after every fourth one if it completes a window
+      fired = pix_next - 1;
+      if (fired >= 0 && pair_sparse[fired]) begin
+        pix_sparse_count++;
+        pix_gap = SPARSE_GAP;
+        if (pair_produces[fired] && pix_sparse_count % SPARSE_PAUSE_EVERY == 0) begin
+          pix_gap = SPARSE_PAUSE;
+          pix_sparse_pauses++;
+        end
       end
     end
     pix_fire = 0;
@@ -1076,6 +1109,20 @@ module murau_vqm_tb;
     // blurred-luma sample
     blur_fire = m_axis_blur_tvalid && blur_ready;
     if (blur_fire) handle_blur();
+
+    // Once the source has paused for 100 cycles with m_axis_blur ready and no pair short of its previous-luma
+    // sample, every sample of the pairs taken has been sent
+    if (rst_n && release_edges >= RELEASE_EDGES && !s_axis_pix_tvalid && blur_ready && prev_taken >= prev_owed)
+      drain_quiet++;
+    else
+      drain_quiet = 0;
+    if (drain_quiet == DRAIN_CYCLES) begin
+      drain_checks++;
+      if (pix_next > 0 && pair_sparse[pix_next - 1]) drain_sparse_checks++;
+      blur_drained: assert (blur_received >= blur_owed)
+        else report_error($sformatf("source paused for %0d cycles with m_axis_blur ready, but only %0d of the %0d blurred-luma samples owed have been sent (pair %0d next)",
+                                    DRAIN_CYCLES, blur_received, blur_owed, pix_next));
+    end
 
     if (score_fire || pix_fire || prev_fire || blur_fire) last_activity_cycle = core_cycle;
     if (core_cycle - last_activity_cycle > IDLE_LIMIT_CYCLES) begin
@@ -1880,6 +1927,34 @@ module murau_vqm_tb;
     $display("FIGURE score_latency %0d", latency_max);
   endtask
 
+  task automatic test_gain();
+    initial_reset(0);
+    sparse_gain_case();
+  endtask
+
+  // The gain case, whose gains of 34 to 110 over a source variance above 64 reach the second quotient digit of the
+  // lane's divider from a 12-bit remainder. The fourth row of each frame comes as single pairs, with pauses after
+  // which every sample of the pairs taken must have been sent.
+  task automatic sparse_gain_case();
+    rewind_case();
+    case_name = "gain";
+    pix_sparse = 1;
+    load_case();
+    load_model();
+    phase = "gain case";
+    pace_strict = 0;
+    progress($sformatf("row %0d of each frame as single pairs %0d cycles apart, with a pause of %0d cycles after every %0dth pair",
+                       SPARSE_ROW, SPARSE_GAP, SPARSE_PAUSE, SPARSE_PAUSE_EVERY));
+    run_frames(frame_count - 1, 1);
+    finish_streams();
+    progress($sformatf("%0d pauses after sparse pairs, %0d of them checked for their samples", pix_sparse_pauses,
+                       drain_sparse_checks));
+    if (pix_sparse_pauses == 0 || drain_sparse_checks != pix_sparse_pauses)
+      report_error($sformatf("%0d pauses after sparse pairs, but %0d of them checked for their samples",
+                             pix_sparse_pauses, drain_sparse_checks));
+    pix_sparse = 0;
+  endtask
+
   function automatic void report_pace();
     progress($sformatf("%0d stripe rows: at most %0d stopped cycles in a row (one owing %0d coarse cycles), at most %0d beyond the coarse cycles owed",
                        row_count, pace_row_stall_max, pace_row_beats, pace_excess_max));
@@ -2650,6 +2725,9 @@ module murau_vqm_tb;
     phase = "log case";
     run_frames(frame_count - 1, 1);
     finish_streams();
+
+    // the gain case, with the source pausing after single pairs
+    sparse_gain_case();
     report_pace();
   endtask
 
@@ -2686,6 +2764,7 @@ module murau_vqm_tb;
     else if (test_name == "reset_core") test_reset_core();
     else if (test_name == "reset_ahb") test_reset_ahb();
     else if (test_name == "reset_both") test_reset_both();
+    else if (test_name == "gain") test_gain();
     else if (test_name == "regs") test_regs();
     else if (test_name == "pause") test_pause();
     else if (test_name == "edge") test_edge();
@@ -2695,6 +2774,8 @@ module murau_vqm_tb;
                        blur_owed_max, prev_ahead_max));
     progress($sformatf("m_axis_blur read 0 after %0d core resets, over %0d cycles; %0d samples left at one a cycle after %0d long holds",
                        blur_clear_resets, blur_clear_cycles, blur_drain_samples, blur_drains));
+    progress($sformatf("%0d source pauses of %0d cycles checked for the blurred-luma samples owed", drain_checks,
+                       DRAIN_CYCLES));
     finish_run();
   end
 
