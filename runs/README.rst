@@ -535,6 +535,33 @@ only. The records beside this file give the cause and the fix.
      - 0
      - 38,824
      - 5,803
+   * - ``signoff-3`` lane
+     - one ``make signoff`` from an empty folder: PASS, 26 checks
+     - +23.4
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 39,122
+     - 5,336
+   * - ``signoff-3`` top
+     - the same run: PASS, 28 checks
+     - +19.9
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 37,309
+     - 5,588
+   * - ``signoff-3`` ECO
+     - the same run: PASS, 29 checks; every project check but the utilization
+     - +6.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 38,824
+     - 5,803
 
 Blank cells were not recorded for that run. Records:
 
@@ -584,3 +611,7 @@ Blank cells were not recorded for that run. Records:
   project checks
 - ``eco-9.rst``: the product flops on their leaves, the ECO's repair on wires calibrated to extraction, and its
   sign-off with the top's register spread back within its share
+- ``mutants-4.rst``: every survivor of the released design traced, and the drain rule and gain case that catch four
+  of them
+- ``signoff-3.rst``: one ``make signoff`` from a clean checkout through the ECO, the views of both designs, and
+  where the AHB clock-gate clone comes from
