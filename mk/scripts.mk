@@ -42,6 +42,7 @@ ROUTED_PICTURE = $(PYTHON_EXE) scripts/routed_picture.py $(1) doc/images/$(2)_ro
 routed-pictures:
 	$(call ROUTED_PICTURE,$(BUILD)/vqm_lane/final.gds,vqm_lane)
 	$(call ROUTED_PICTURE,$(BUILD)/murau_vqm/final.gds,murau_vqm)
+	$(call ROUTED_PICTURE,$(BUILD)/murau_vqm_eco/final.gds,murau_vqm_eco)
 
 clock-pictures:
 	mkdir -p $(SCRATCH)
