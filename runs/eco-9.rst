@@ -98,7 +98,7 @@ carries new sinks, and 0.3 ps less reconvergence credit. The utilization miss is
 The calibration was taken on the layout that it was then judged against in the next run. It holds for wires among
 the frozen ones near the band-row memories, and was not checked elsewhere.
 
-Of the 1,153 cells that the ECO adds to the frozen placement, 765 sit at 60 to 80 um east and 60 to 100 um north,
-beside the masking unit, 156 in and next to the free rows under the band-row memories, and 175 near the register
-bus (count of the final DEF by 20 um squares). The late change's routes show as a dense patch of M7 over the first
-group in ``doc/images/murau_vqm_eco_routed.png``.
+Of the 1,531 cells that the ECO adds to the frozen placement, 838 sit at 60 to 80 um east and 60 to 100 um north,
+beside the masking unit, 146 in and next to the free rows under the band-row memories, 266 near the register bus in
+the south-east, and the rest along the south channel between them (count of the final DEF by 20 um squares). The
+late change's routes show as a dense patch of M7 over the first group in ``doc/images/murau_vqm_eco_routed.png``.
