@@ -857,7 +857,7 @@ Clock tree
 across levels, is at most 350 ps, and skew at most 80 ps.
 
 Stage delays
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 The budget rests on measured stages. ``scripts/clock_stages.tcl`` times every clock buffer and gate of a routed
 level at SS on its extracted SPEF and sums them up by cell and by the span (width plus height) of the net that it
@@ -960,7 +960,7 @@ by the number of stages and by the few nets that cross a level. SLVT clock cells
 (the lane's mean fell from 246 to 210 ps at the clock-tree stage, estimated wires).
 
 Budget
-~~~~~~
+^^^^^^
 
 Every register sits the same number of stages below its level's root: tap stages, one gate stage and one leaf
 buffer. In the lane that is six stages from its pin: the root, three tap stages, the gate stage and the leaf. At
@@ -994,7 +994,12 @@ either end. ``make clock-levels`` holds the whole tree to the requirements' 350 
 the split below, which was set from the measured stages and the routed runs rather than ahead of them. The
 spreads were first split 70 ps to the lane and 40 ps to the top (lane-route-6, top-route-5). Once the lane's tree
 cells were kept off the row ends, the lane's spread fell to 38 ps and the top's rose from 34 to 56 ps, so the
-shares were moved to 45 and 60 ps. The cause of the top's rise was not traced. The plan's earlier split (lane 200 ps from its pin, 20 ps a level, 15 ps between levels)
+shares were moved to 45 and 60 ps. The top's rise has two parts (probes-1). The lane's faster tree lowered the
+level that the top's groups are trimmed to by 14.5 ps, while trimming only delays early groups. And the west
+band's wall of memories lengthens some branches: groups of the detail-loss issue stage hold registers on both
+sides of it, so their gates stand west of the wall and some of their leaves east of it. The 17 registers that
+arrive after 305 ps (up to 318.6 ps) all sit at the end of such long branches in the west band; the other 6,032
+lie within 42.5 ps. The plan's earlier split (lane 200 ps from its pin, 20 ps a level, 15 ps between levels)
 assumed a lane tree of four stages, which the measured stage delays do not allow.
 
 .. list-table::
@@ -1015,7 +1020,7 @@ assumed a lane tree of four stages, which the measured stage delays do not allow
    * - spread of the top's registers
      - 60
      - two bands 250 um apart, each group trimmed to the lane's mean in steps of about 12 ps; 56 ps in the clean
-       sign-off run
+       sign-off run, of which 14 ps come from long branches round the west band's memories
    * - offset between the levels' means
      - 20
      - one trim step either way, at every corner
@@ -1026,7 +1031,7 @@ assumed a lane tree of four stages, which the measured stage delays do not allow
 The memories' clock pins arrive within the registers' range.
 
 Construction
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 Both levels build their trees with the procedures of ``flow/clock_tree.tcl``, from the gate stage up, and leave only
 the AHB clock's small tree to the tree builder:
@@ -1064,7 +1069,7 @@ arrive 190 to 258 ps after its pin at SS (mean 235 ps, 67.5 ps of spread), so th
 245 ps budget and most of the skew. The top's tree on these views has not been built.
 
 Last fixes on the routed layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The stage between the detailed route and the final stage (``make lane-timing-eco``, ``make top-timing-eco``)
 fixes what remains on the extracted wires, in this order:

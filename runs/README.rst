@@ -615,3 +615,5 @@ Blank cells were not recorded for that run. Records:
   of them
 - ``signoff-3.rst``: one ``make signoff`` from a clean checkout through the ECO, the views of both designs, and
   where the AHB clock-gate clone comes from
+- ``probes-1.rst``: read-only probes of the signed-off layouts: why the top's registers spread 56 ps, the ECO's wire
+  factors against extraction in every region, and the open clock pins of each level

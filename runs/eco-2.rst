@@ -1,5 +1,5 @@
 Late change: repair kept to the change's own nets
-================================================
+=================================================
 
 ``make eco-layout THREADS=5`` ran again in the folder of the clean sign-off run (``signoff-1``) on the signed-off
 top's ``final.odb``, with ``flow/murau_vqm_eco/eco.tcl`` changed as below and no other source changed since

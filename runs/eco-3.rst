@@ -1,5 +1,5 @@
 Late change: SLVT flops for the multiply and a margin for the estimates
-======================================================================
+=======================================================================
 
 ``make eco-layout eco-gds THREADS=5`` in the folder of the clean sign-off run, on the signed-off top, with the
 sources of commit f995f3a.

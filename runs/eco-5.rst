@@ -1,5 +1,5 @@
 Late change: both launch sides of the multiply made faster
-=========================================================
+==========================================================
 
 Cause
 -----

@@ -1,5 +1,5 @@
 Lane: tree cells off the row ends, and the last-violations stage
-===============================================================
+================================================================
 
 The lane's static drop of lane-route-6 (0.647% on VDD and 0.665% on VSS against its 0.6% share) sat on the tap
 buffer ``clock_tap_2_1`` at the east end of a cell channel's row. The voltage map of that run showed the cause: its

@@ -1,5 +1,5 @@
 Top level: the current lane views, chains that end in the core domain, and a denser upper grid
-=============================================================================================
+==============================================================================================
 
 This run built the top again from synthesis on the lane's final views (lane-route-5), with five changes that
 each answer a miss of top-route-3:
