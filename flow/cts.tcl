@@ -70,6 +70,7 @@ check_placement -verbose
 
 check_macros
 check_supplies
+stop_on_open_clock_pins
 
 write_stage $build/9_cts.odb
 report_clock_tree 9_cts

@@ -37,6 +37,7 @@ if {[llength $route_repair]} {
 check_placement -verbose
 check_macros
 check_supplies
+stop_on_open_clock_pins
 
 write_stage $build/10_global_route.odb
 report_stage 10_global_route -global_routing

@@ -123,6 +123,25 @@ proc remove_idle_cells {} {
   }
 }
 
+# Stop on any clock pin that is left open
+# Clock-net repair can copy a clock gate and leave the copy's clock pin open (the top's AHB gate, signoff-1).
+proc stop_on_open_clock_pins {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set clock [expr {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK clk}}]
+      if {$clock && [$iterm getNet] eq "NULL"} {
+        lappend open [$inst getName]/[$mterm getName]
+      }
+    }
+  }
+  if {[llength $open]} {
+    utl::error FLW 42 "clock pins left open: [join $open {, }]"
+  }
+  puts "No clock pin left open"
+}
+
 # Stop on unconstrained endpoints, unclocked registers and other gaps in the constraints
 proc check_constraints {} {
   sta::redirect_string_begin

@@ -96,9 +96,10 @@ proc move_lane_crossings {} {
 }
 
 # Give a clock-gate clone whose clock pin is open the clock of its original gate
-# Repair copies the AHB clock gate that clocks the lockup latch (clone_1_u_ahb/_215_, beside the latch in the west
-# band), and the clone came out with its CLK pin open (clean sign-off run of 5813001). Removing the clone instead put
-# the latch's long wire on the gate's output and made the AHB registers 237 ps late.
+# The tree builder's clock-net repair for the AHB nets copies the AHB clock gate that clocks the lockup latch
+# (clone_1_u_ahb/_215_, beside the latch in the west band), and the clone comes out with its CLK pin open
+# (signoff-1, traced in signoff-3). Removing the clone instead put the latch's long wire on the gate's output and
+# made the AHB registers 237 ps late.
 proc reconnect_open_clones {} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -211,6 +212,7 @@ assign_clock_rule $rule_nets $clock_layers
 # (top-route-3).
 # The builder builds a tree below a gate only if the gate's own net is listed (top-route-5: the AHB gate's 65
 # registers reached 242 ps of slew).
+# Its clock-net repair (-repair_clock_nets) copies one AHB gate; reconnect_open_clones below clocks the copy.
 set ahb_net [[$block findBTerm hclk] getNet]
 set ahb_nets [list [$ahb_net getName]]
 foreach iterm [$ahb_net getITerms] {
@@ -294,8 +296,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup, then hold with a margin for the top's view of the lane
-# Gate cloning is off: a clone of an AHB clock gate was left with its clock pin open, and the registers behind it
-# unclocked (clean sign-off run of 5813001).
+# Gate cloning is off here too, though the AHB gate's clone comes from the tree builder's clock-net repair above.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 move_off_lane
@@ -307,17 +308,9 @@ check_placement -verbose
 check_macros
 check_supplies
 
-# Clock the clock-gate clones that were left without a clock
+# Clock the clock-gate clones that were left without a clock, then stop on any clock pin still open
 reconnect_open_clones
-
-# Stop on any clock pin that is left open
-set open_clocks [lmap inst [$block getInsts] {
-  set iterm [$inst findITerm CLK]
-  expr {$iterm ne "NULL" && [$iterm getNet] eq "NULL" ? [$inst getName] : [continue]}
-}]
-if {[llength $open_clocks]} {
-  utl::error FLW 42 "clock pins left open: [join $open_clocks {, }]"
-}
+stop_on_open_clock_pins
 
 write_stage $build/9_cts.odb
 report_clock_tree 9_cts
