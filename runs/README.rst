@@ -562,6 +562,33 @@ only. The records beside this file give the cause and the fix.
      - 0
      - 38,824
      - 5,803
+   * - ``signoff-4`` lane
+     - ``make signoff`` from an empty folder with the open-clock stop: PASS, 26 checks; layout as ``signoff-3``
+     - +23.4
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 39,122
+     - 5,336
+   * - ``signoff-4`` top
+     - the same run: PASS, 28 checks; layout as ``signoff-3``
+     - +19.9
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 37,309
+     - 5,588
+   * - ``signoff-4`` ECO
+     - the same run: PASS, 29 checks; layout as ``signoff-3``; every project check but the utilization
+     - +6.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 38,824
+     - 5,803
 
 Blank cells were not recorded for that run. Records:
 
@@ -616,4 +643,7 @@ Blank cells were not recorded for that run. Records:
 - ``signoff-3.rst``: one ``make signoff`` from a clean checkout through the ECO, the views of both designs, and
   where the AHB clock-gate clone comes from
 - ``probes-1.rst``: read-only probes of the signed-off layouts: why the top's registers spread 56 ps, the ECO's wire
-  factors against extraction in every region, and the open clock pins of each level
+  factors against extraction in every region, the open clock pins of each level, and the free rows' share of the
+  utilization
+- ``signoff-4.rst``: ``make signoff`` from a clean checkout with the open-clock stop in every tree and route stage,
+  the same layouts byte for byte

@@ -1,7 +1,7 @@
-Probes of three open items on the signed-off layouts
-====================================================
+Probes of four open items on the signed-off layouts
+===================================================
 
-Three read-only probes on the databases and parasitics of ``signoff-3`` (commit eac2436), run at commit 3ed43a0
+Four read-only probes on the databases and parasitics of ``signoff-3`` (commit eac2436), run at commit 3ed43a0
 plus the probe scripts in ``runs/probes/``. Nothing was rebuilt, and no design or flow file changed.
 
 .. list-table::
@@ -23,6 +23,9 @@ plus the probe scripts in ``runs/probes/``. Nothing was rebuilt, and no design o
    * - the lane has no open-clock check in its flow
      - ``open_clock_pins.tcl`` on each final database
      - the lane has no open clock pin and no cloned cell
+   * - utilization 49.6% against 52% +- 2
+     - ``free_rows.tcl`` on the top's floorplan and final databases (those of ``signoff-4``, the same layout)
+     - the free rows reserved for the late change hold 9.9 um2 of cells in the frozen layout
 
 The top's register spread
 -------------------------
@@ -147,6 +150,22 @@ The lane's stages allow gate cloning in setup repair, but no clone was made, and
 one clone is the AHB gate that its clock-tree stage reconnects (``signoff-3.rst``). The lane's flow still has no
 stop on an open clock pin; a rebuild of the lane is a change of the frozen design, so none was added.
 
+The free rows
+-------------
+
+The outline was sized (``runs/freeze-2.rst``) with the free rows under the band-row memories counted as filled:
+51.7% of the core with them and 51.0% without. ``make check-floorplan-final`` counts placed cells only.
+
+.. code-block:: text
+
+   2_floorplan.odb: blockage 24560 50056 48560 66256, soft 1
+   frozen final.odb: box of 388.8 um2: 38 cells, 9.9 um2
+   ECO final.odb:    box of 388.8 um2: 154 cells, 29.9 um2
+
+Counted as the sizing counted it, the frozen layout holds 29,884.7 um2 of cells and memories plus 378.9 um2 of
+empty free rows, 50.3% of the 60,214.2 um2 core, against the check's 49.6%. The check and its target stay as they
+are, and the row in ``signoff/pending`` stays.
+
 Commands
 --------
 
@@ -164,3 +183,5 @@ From the repository, with ``SDC_HELPER`` set and ``F`` the build folder's ``flow
      openroad -no_init -exit -threads 4 runs/probes/wire_caps.tcl
    python3 runs/probes/wire_cap_regions.py caps_eco.txt
    DATABASE=$F/vqm_lane/final.odb openroad -no_init -exit runs/probes/open_clock_pins.tcl
+   DATABASE=$F/murau_vqm/2_floorplan.odb openroad -no_init -exit runs/probes/free_rows.tcl
+   DATABASE=$F/murau_vqm/final.odb BOX="24560 50056 48560 66256" openroad -no_init -exit runs/probes/free_rows.tcl
