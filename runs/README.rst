@@ -647,3 +647,4 @@ Blank cells were not recorded for that run. Records:
   utilization
 - ``signoff-4.rst``: ``make signoff`` from a clean checkout with the open-clock stop in every tree and route stage,
   the same layouts byte for byte
+- ``probes-2.rst``: a read-only probe of the ECO's resistance factor against extraction in every region
