@@ -10,6 +10,7 @@ import vqm_model as vqm
 SEED = 0x4D55524155
 ECO_SEED = 0x4D41534B
 MASK64 = (1 << 64) - 1
+CASES = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
 
 
 class Random:
@@ -440,10 +441,16 @@ def build_case(name, frames, vector_count, overrides, rng, folder, masks=None):
     return counts
 
 
+def write_own_case(name, seed, make_frames, overrides=None):
+    """Write one case of a test's own generator, from a seed of its own, into tests/cases/NAME."""
+    rng = Random(seed)
+    build_case(name, make_frames(rng), 16, overrides or {}, rng, CASES / name)
+
+
 def main():
     """Generate every case and check that every rule was reached."""
     parser = argparse.ArgumentParser(description='Write the test cases of the reference model.')
-    parser.add_argument('--out', type=Path, default=Path(__file__).resolve().parent.parent / 'tests' / 'cases')
+    parser.add_argument('--out', type=Path, default=CASES)
     arguments = parser.parse_args()
     start = time.time()
     rng = Random(SEED)

@@ -31,12 +31,5 @@ def contrast_frames(rng):
     return frames
 
 
-def main():
-    """Write the contrast case beside the model's cases."""
-    rng = cases.Random(SEED)
-    cases.build_case('contrast', contrast_frames(rng), 16, {}, rng, ROOT / 'tests' / 'cases' / 'contrast')
-    return 0
-
-
 if __name__ == '__main__':
-    sys.exit(main())
+    cases.write_own_case('contrast', SEED, contrast_frames)

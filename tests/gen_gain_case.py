@@ -40,12 +40,5 @@ def gain_frames(rng):
     return frames
 
 
-def main():
-    """Write the high-gain case beside the model's cases."""
-    rng = cases.Random(SEED)
-    cases.build_case('gain', gain_frames(rng), 16, {}, rng, ROOT / 'tests' / 'cases' / 'gain')
-    return 0
-
-
 if __name__ == '__main__':
-    sys.exit(main())
+    cases.write_own_case('gain', SEED, gain_frames)

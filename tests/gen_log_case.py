@@ -46,16 +46,12 @@ def log_frames(rng):
     return frames
 
 
-def main():
-    """Write the motion log2 case beside the model's cases."""
-    rng = cases.Random(SEED)
-    frames = log_frames(rng)
+def motion_overrides():
+    """Motion feature scale, and an offset centred between the first and last chosen entries."""
     low = vqm.exp2(vqm.LOG2_TABLE[FRACTIONS[0]] + 5, 12)
     high = vqm.exp2(vqm.LOG2_TABLE[FRACTIONS[-1]] + 5, 12)
-    overrides = {5: (MOTION_SCALE, -(low + high) // 2)}
-    cases.build_case('log', frames, 16, overrides, rng, ROOT / 'tests' / 'cases' / 'log')
-    return 0
+    return {5: (MOTION_SCALE, -(low + high) // 2)}
 
 
 if __name__ == '__main__':
-    sys.exit(main())
+    cases.write_own_case('log', SEED, log_frames, motion_overrides())
