@@ -147,8 +147,9 @@ Open clock pins
    cloned cells 1: clone_1_u_ahb/_215_ (ICGx1_ASAP7_75t_L)
 
 The lane's stages allow gate cloning in setup repair, but no clone was made, and no clock pin is open. The top's
-one clone is the AHB gate that its clock-tree stage reconnects (``signoff-3.rst``). The lane's flow still has no
-stop on an open clock pin; a rebuild of the lane is a change of the frozen design, so none was added.
+one clone is the AHB gate that its clock-tree stage reconnects (``signoff-3.rst``). The lane's flow then had no
+stop on an open clock pin. Commit 7f3cb0d added one to every clock-tree and global-route stage, and ``signoff-4``
+rebuilt the lane with it to the same layout.
 
 The free rows
 -------------
