@@ -3,21 +3,14 @@
 import argparse
 import os
 import re
-import shutil
-import subprocess
-import sys
-import threading
-import time
+
+from icarus import CheckFailed, compile_bench, memory_copy, require_tools, simulate, verdict
 
 CHAINS = 8
 BALANCE = 1.10
 LANE = "vqm_lane"
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=]")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
-
-
-class CheckFailed(Exception):
-    pass
 
 
 class Module:
@@ -267,17 +260,6 @@ def simulation_copy(source, target):
             copy.write(line)
 
 
-# Copy a memory model of the kit without its specify block
-# Icarus does not parse the block's edge-sensitive full path (posedge clk *> rd_out), and it holds no delay.
-def memory_copy(source, work):
-    with open(source) as model:
-        text = model.read()
-    target = os.path.join(work, os.path.basename(source))
-    with open(target, "w") as copy:
-        copy.write(re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S))
-    return target
-
-
 def run(level, netlist, lane_netlist, work, timeout):
     print(f"scan_shift: {level} from {netlist}" + (f" with {lane_netlist}" if lane_netlist else ""))
     flow_home = os.environ.get("FLOW_HOME")
@@ -295,9 +277,7 @@ def run(level, netlist, lane_netlist, work, timeout):
     for path in memory_models:
         if not os.path.isfile(path):
             raise CheckFailed(f"the kit's memory model {path} is missing")
-    for tool in ("iverilog", "vvp"):
-        if not shutil.which(tool):
-            raise CheckFailed(f"{tool} is not installed")
+    require_tools()
     netlists = [netlist] + ([lane_netlist] if lane_netlist else [])
     for path in netlists:
         if not os.path.isfile(path):
@@ -349,39 +329,12 @@ def run(level, netlist, lane_netlist, work, timeout):
     command = ["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb", *defines,
                "tests/scan/scan_shift_tb.sv", "tests/scan/scan_cells.v", *sources, *kit_models]
     print("scan_shift: compiling with iverilog")
-    compiled = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
-    errors = [line for line in compiled.stderr.splitlines() if "error" in line.lower()]
-    if compiled.returncode != 0 or errors:
-        print(compiled.stderr[-4000:])
-        raise CheckFailed(f"iverilog stopped: {errors[0] if errors else 'exit ' + str(compiled.returncode)}")
+    compile_bench(command, timeout)
 
     # Shift the pattern through every chain
     plusargs = [f"+length{chain}={flops}" for chain, (flops, _, _) in enumerate(chains)]
     plusargs += [f"+invert{chain}={inverts}" for chain, (_, inverts, _) in enumerate(chains)]
-    log_path = os.path.join(work, "scan_shift.log")
-    print(f"scan_shift: simulating, log in {log_path}", flush=True)
-    start = time.time()
-    last = ""
-    with open(log_path, "w") as log:
-        process = subprocess.Popen(["vvp", "-n", image, *plusargs], stdout=subprocess.PIPE,
-                                   stderr=subprocess.STDOUT, text=True)
-        watchdog = threading.Timer(timeout, process.kill)
-        watchdog.start()
-        for line in process.stdout:
-            log.write(line)
-            if line.startswith(("BENCH", "scan_shift_tb")):
-                print(f"scan_shift: {line.rstrip()}", flush=True)
-            if line.startswith("BENCH"):
-                last = line.strip()
-        process.wait()
-        watchdog.cancel()
-    print(f"scan_shift: simulation took {time.time() - start:.0f} s")
-    if time.time() - start >= timeout:
-        raise CheckFailed(f"the simulation ran past {timeout} s")
-    if process.returncode != 0:
-        raise CheckFailed(f"vvp exited with {process.returncode}")
-    if last != "BENCH PASS":
-        raise CheckFailed(last.replace("BENCH FAIL", "").strip(" :") or "the bench printed no verdict")
+    simulate("scan_shift", "scan_shift_tb", image, plusargs, os.path.join(work, "scan_shift.log"), timeout)
     return lengths
 
 
@@ -395,14 +348,8 @@ def main():
     arguments = parser.parse_args()
     name = f"scan_shift_{arguments.level}"
     work = arguments.work or os.path.join("build/checks", name)
-    try:
-        lengths = run(arguments.level, arguments.netlist, arguments.lane_netlist, work, arguments.timeout)
-    except CheckFailed as failure:
-        print(f"FAIL {name}: {failure}")
-        sys.exit(1)
-    except Exception as error:
-        print(f"FAIL {name}: the check crashed: {type(error).__name__}: {error}")
-        sys.exit(1)
+    lengths = verdict(name, lambda: run(arguments.level, arguments.netlist, arguments.lane_netlist, work,
+                                        arguments.timeout))
     print(f"scan_shift: chains of {', '.join(map(str, lengths))} flops shift exactly")
     print(f"PASS {name}")
 

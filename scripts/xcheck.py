@@ -3,29 +3,10 @@
 import argparse
 import json
 import os
-import re
-import shutil
-import subprocess
-import sys
-import threading
-import time
+
+from icarus import CheckFailed, compile_bench, memory_copy, require_tools, simulate, verdict
 
 NAME = "xcheck"
-
-
-class CheckFailed(Exception):
-    pass
-
-
-# Copy a memory model of the kit without its specify block
-# Icarus does not parse the block's edge-sensitive full path (posedge clk *> rd_out), and it holds no delay.
-def memory_copy(source, work):
-    with open(source) as model:
-        text = model.read()
-    target = os.path.join(work, os.path.basename(source))
-    with open(target, "w") as copy:
-        copy.write(re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S))
-    return target
 
 
 def run(replacements, work, timeout):
@@ -38,9 +19,7 @@ def run(replacements, work, timeout):
     for path in [cell_model, *memory_models]:
         if not os.path.isfile(path):
             raise CheckFailed(f"the kit's model {path} is missing")
-    for tool in ("iverilog", "vvp"):
-        if not shutil.which(tool):
-            raise CheckFailed(f"{tool} is not installed")
+    require_tools()
 
     # Take the RTL files of the top level, with any replacement in place of the file of its name
     with open("designs/murau_vqm.json") as design:
@@ -62,35 +41,10 @@ def run(replacements, work, timeout):
     command = ["iverilog", "-g2012", "-gno-assertions", "-o", image, "-s", "xcheck_tb", "tests/xcheck/xcheck_tb.sv",
                "tests/xcheck/kit_cells.v", *files, *memories, cell_model]
     print(f"xcheck: compiling {len(files)} RTL files with iverilog")
-    compiled = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
-    errors = [line for line in compiled.stderr.splitlines() if "error" in line.lower()]
-    if compiled.returncode != 0 or errors:
-        print(compiled.stderr[-4000:])
-        raise CheckFailed(f"iverilog stopped: {errors[0] if errors else 'exit ' + str(compiled.returncode)}")
+    compile_bench(command, timeout)
 
     # Reset, run and read the outputs
-    log_path = os.path.join(work, "xcheck.log")
-    print(f"xcheck: simulating, log in {log_path}", flush=True)
-    start = time.time()
-    verdict = ""
-    with open(log_path, "w") as log:
-        process = subprocess.Popen(["vvp", "-n", image], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        watchdog = threading.Timer(timeout, process.kill)
-        watchdog.start()
-        for line in process.stdout:
-            log.write(line)
-            if line.startswith(("BENCH", "xcheck_tb")):
-                print(f"xcheck: {line.rstrip()}", flush=True)
-            if line.startswith("BENCH"):
-                verdict = line.strip()
-        process.wait()
-        watchdog.cancel()
-    if time.time() - start >= timeout:
-        raise CheckFailed(f"the simulation ran past {timeout} s")
-    if process.returncode != 0:
-        raise CheckFailed(f"vvp exited with {process.returncode}")
-    if verdict != "BENCH PASS":
-        raise CheckFailed(verdict.replace("BENCH FAIL", "").strip(" :") or "the bench printed no verdict")
+    simulate(NAME, "xcheck_tb", image, [], os.path.join(work, "xcheck.log"), timeout)
 
 
 def main():
@@ -100,14 +54,7 @@ def main():
     parser.add_argument("--work", default=os.path.join("build/checks", NAME), help="folder for the simulation's files")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for the compile and for the simulation")
     arguments = parser.parse_args()
-    try:
-        run(arguments.replace, arguments.work, arguments.timeout)
-    except CheckFailed as failure:
-        print(f"FAIL {NAME}: {failure}")
-        sys.exit(1)
-    except Exception as error:
-        print(f"FAIL {NAME}: the check crashed: {type(error).__name__}: {error}")
-        sys.exit(1)
+    verdict(NAME, lambda: run(arguments.replace, arguments.work, arguments.timeout))
     print(f"PASS {NAME}")
 
 
