@@ -1,18 +1,7 @@
 # ECO cell movement, macros and pins
 
-set passed 0
-set failed 0
+source [file join [file dirname [info script]] check_results.tcl]
 set move_limit_pct 3.0
-
-proc result {ok name detail} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL $name: $detail"
-  }
-}
 
 proc listed {names} {
   set shown [lrange [lsort $names] 0 9]
@@ -158,5 +147,4 @@ dict for {name shapes} $eco_pins {
 result [expr {![llength $changed]}] "pins" \
   [expr {[llength $changed] ? "changed: [listed $changed]" : "all [dict size $frozen_pins] unchanged"}]
 
-puts "$passed passed, $failed failed"
-exit [expr {$failed > 0}]
+finish

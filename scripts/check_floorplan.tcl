@@ -9,18 +9,7 @@ read_db $::env(DATABASE)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set passed 0
-set failed 0
-
-proc result {ok name detail} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL $name: $detail"
-  }
-}
+source [file join [file dirname [info script]] check_results.tcl]
 
 proc um {value} {
   expr {$value / double($::dbu)}
@@ -367,5 +356,4 @@ if {[llength $hardened_blocks]} {
   puts "NOTE utilization and outline are judged at the top level"
 }
 
-puts "$passed passed, $failed failed"
-exit [expr {$failed > 0}]
+finish
