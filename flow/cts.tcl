@@ -62,7 +62,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup, then hold with a margin for the top's view of the lane
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# No gate cloning, as in the top's stage; the lane's repair never cloned a gate (runs/lane-cts-3.rst)
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 global_connect

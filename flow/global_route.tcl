@@ -23,7 +23,8 @@ if {[llength $route_repair]} {
     repair_design
   }
   if {"setup" in $route_repair} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    # No gate cloning, as in the clock-tree stage
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
   }
   if {"hold" in $route_repair} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30

@@ -589,6 +589,16 @@ only. The records beside this file give the cause and the fix.
      - 0
      - 38,824
      - 5,803
+   * - ``lane-cts-3``
+     - lane final stage with gate cloning off in setup repair, from ``signoff-4``'s placement: the same bytes as
+       ``signoff-4``'s final database
+     - 0.0
+     - 0
+     - +0.2
+     - 0
+     -
+     - 39,122
+     - 5,336
 
 Blank cells were not recorded for that run. Records:
 
@@ -648,3 +658,5 @@ Blank cells were not recorded for that run. Records:
 - ``signoff-4.rst``: ``make signoff`` from a clean checkout with the open-clock stop in every tree and route stage,
   the same layouts byte for byte
 - ``probes-2.rst``: a read-only probe of the ECO's resistance factor against extraction in every region
+- ``lane-cts-3.rst``: the lane's clock-tree and global-route stages with gate cloning off, which rebuild the
+  signed-off lane byte for byte
