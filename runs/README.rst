@@ -599,6 +599,34 @@ only. The records beside this file give the cause and the fix.
      -
      - 39,122
      - 5,336
+   * - ``signoff-5`` lane
+     - ``make signoff`` from an empty folder without gate cloning in the lane's repair: PASS, 26 checks; layout as
+       ``signoff-4``
+     - +23.4
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 39,122
+     - 5,336
+   * - ``signoff-5`` top
+     - the same run: PASS, 28 checks; layout as ``signoff-4``
+     - +19.9
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 37,309
+     - 5,588
+   * - ``signoff-5`` ECO
+     - the same run: PASS, 29 checks; layout as ``signoff-4``; every project check but the utilization
+     - +6.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 38,824
+     - 5,803
 
 Blank cells were not recorded for that run. Records:
 
@@ -660,3 +688,5 @@ Blank cells were not recorded for that run. Records:
 - ``probes-2.rst``: a read-only probe of the ECO's resistance factor against extraction in every region
 - ``lane-cts-3.rst``: the lane's clock-tree and global-route stages with gate cloning off, which rebuild the
   signed-off lane byte for byte
+- ``signoff-5.rst``: ``make signoff`` from a clean checkout with gate cloning off in the lane's repair and the
+  shared check runners, the same layouts and verdicts
