@@ -297,7 +297,8 @@ power-sources: $(BUILD)/murau_vqm/3_pdn.odb
 
 # Sign-off: every level from its sources to GDS, the signoff command on each, then the project's own checks.
 # Every step runs, and the target fails at the end if any step failed.
-SIGNOFF_STEPS = signoff-lane signoff-top scan-shift xcheck levels signoff-eco check-eco-moves scan-shift-eco levels-eco
+SIGNOFF_STEPS = signoff-lane signoff-top scan-shift xcheck levels signoff-eco check-eco-moves scan-shift-eco xcheck-eco \
+  levels-eco
 
 # Extra arguments of each signoff run, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=

@@ -62,6 +62,11 @@ is a copy of the frozen one.
 The hand-off SDC is written in ps and fF, the units of the kit's Liberty. It names its reference pins in the
 netlist's flat instance names, so read it with the level's own netlist.
 
+To simulate the RTL or a netlist, you need a model of each memory. The kit's behavioural model of the ``fakeram``
+memories ORs a write into the stored word (``mem[addr_in] <= (wd_in) | (mem[addr_in])``), which gives wrong data
+once a word is written twice and keeps a word unknown in a four-state simulation. The project's Icarus checks use
+a copy with a plain write. Use such a copy, or your real memories' models, in your own simulations.
+
 Placement and pins
 ------------------
 
@@ -335,10 +340,11 @@ What was run and what rests on estimates
 -----------------------------------------
 
 Both levels and the ECO are built and signed off by one ``make signoff`` from an empty build folder (run
-``signoff-3``): the lane's whole sign-off ends in SIGNOFF PASS with 26 checks, the top's with 28 and the ECO's with
+``signoff-5``): the lane's whole sign-off ends in SIGNOFF PASS with 26 checks, the top's with 28 and the ECO's with
 29. On the same layouts flat timing across the levels, the clocks across levels (318.6 ps insertion and 56.1 ps skew
 at SS for the frozen design, 320.4 ps and 55.1 ps for the ECO), the scan shift simulation, the four-state reset
-check, the ECO's cell-move check and the summed figures pass. The final floorplan check passes except its
+check, the ECO's cell-move check and the summed figures pass. The four-state reset check through one frame and the
+register reads passes on the frozen and the ECO's RTL (run ``xcheck-1``). The final floorplan check passes except its
 utilization, 49.6% of the locked core against 52% +- 2 (50.0% with the ECO). Both sets of views come from the
 folder of that run.
 

@@ -4,7 +4,7 @@ CHECKS := build/checks
 SCAN_LANE_NETLIST ?= $(BUILD)/vqm_lane/final.v
 SCAN_TOP_NETLIST ?= $(BUILD)/murau_vqm/final.v
 
-.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-eco scan-shift-test xcheck xcheck-test
+.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-eco scan-shift-test xcheck xcheck-eco xcheck-test
 
 # Flush every chain of each level's netlist
 scan-shift-lane:
@@ -38,18 +38,29 @@ scan-shift-test:
 	  { tail -n 5 $(CHECKS)/scan_test/tied_se.log; exit 1; }
 	@echo "scan-shift-test passed"
 
-# Reset the RTL in four-state simulation and look for unknown control outputs
+# Reset the RTL in four-state simulation, send one frame and look for unknown outputs and register reads
 xcheck:
 	python3 scripts/xcheck.py --work $(CHECKS)/xcheck
 
-# Run it on a fusion unit whose m_score_valid has lost its reset, which must fail on m_score_valid
-xcheck-test:
+# The same on the ECO's patched RTL
+xcheck-eco: eco-rtl
+	python3 scripts/xcheck.py --design designs/murau_vqm_eco.json --work $(CHECKS)/xcheck_eco
+
+# Run it on two faulty inputs, and pass only if each fails for its own reason:
+# a fusion unit whose m_score_valid has lost its reset, and an ECO whose masking coefficients have lost theirs
+xcheck-test: eco-rtl
 	@echo "Checking RTL without the reset of m_score_valid, which must fail"
 	sh tests/xcheck/drop_score_reset.sh $(CHECKS)/xcheck_test
 	! python3 scripts/xcheck.py --replace $(CHECKS)/xcheck_test/vqm_fusion.sv --work $(CHECKS)/xcheck_test \
 	  > $(CHECKS)/xcheck_test.log
 	grep -q "^FAIL xcheck: unknown after reset:.* m_score_valid" $(CHECKS)/xcheck_test.log || \
 	  { tail -n 5 $(CHECKS)/xcheck_test.log; exit 1; }
+	@echo "Checking ECO RTL without the reset of the masking coefficients, which must fail"
+	sh tests/xcheck/drop_mask_reset.sh $(ECO_DIR)/rtl/vqm_dlm.sv $(CHECKS)/xcheck_eco_test
+	! python3 scripts/xcheck.py --design designs/murau_vqm_eco.json \
+	  --replace $(CHECKS)/xcheck_eco_test/vqm_dlm.sv --work $(CHECKS)/xcheck_eco_test > $(CHECKS)/xcheck_eco_test.log
+	grep -q "^FAIL xcheck: unknown data: MASK\[0\] MASK\[1\] MASK\[2\] MASK\[3\] TOTAL\[4\]+0x0$$" \
+	  $(CHECKS)/xcheck_eco_test.log || { tail -n 5 $(CHECKS)/xcheck_eco_test.log; exit 1; }
 	@echo "xcheck-test passed"
 
 # ECO against the frozen design: cell movement, macros, die area and pins

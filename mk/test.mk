@@ -4,15 +4,20 @@
 SIGNOFF_JOBS ?= 5
 SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage
 
-.PHONY: test test-model test-function-top test-function-lane test-flow-lane test-flow-top
+.PHONY: test test-model test-xcheck test-function-top test-function-lane test-flow-lane test-flow-top
 
-test: test-model
+test: test-model test-xcheck
 	$(MAKE) -j 4 THREADS=4 test-function-top test-function-lane test-flow-lane test-flow-top
-	@echo "test: 5 passed, 0 failed"
+	@echo "test: 6 passed, 0 failed"
 
 test-model:
 	@echo "test: reference model self-test"
 	python3 -B -m unittest discover -s tests/model -t . -v
+
+# Four-state reset with one frame, on the frozen and the ECO's RTL, and on the faulty inputs
+test-xcheck:
+	@echo "test: four-state reset"
+	$(MAKE) xcheck xcheck-eco xcheck-test
 
 # Design, testbench and mutants of each level
 test-function-top:

@@ -690,3 +690,5 @@ Blank cells were not recorded for that run. Records:
   signed-off lane byte for byte
 - ``signoff-5.rst``: ``make signoff`` from a clean checkout with gate cloning off in the lane's repair and the
   shared check runners, the same layouts and verdicts
+- ``xcheck-1.rst``: the four-state reset check widened to one frame and the register reads, run on the ECO's RTL
+  too, and the kit memory model's OR write that it met

@@ -19,11 +19,19 @@ def require_tools():
             raise CheckFailed(f"{tool} is not installed")
 
 
-# Copy a memory model of the kit without its specify block
+# The kit's model ORs a write into the old word; a macro writes the word
+OR_WRITE = "mem[addr_in] <= (wd_in) | (mem[addr_in]);"
+PLAIN_WRITE = "mem[addr_in] <= wd_in;"
+
+
+# Copy a memory model of the kit without its specify block, and with plain writes
 # Icarus does not parse the block's edge-sensitive full path (posedge clk *> rd_out), and it holds no delay.
 def memory_copy(source, work):
     with open(source) as model:
         text = model.read()
+    if text.count(OR_WRITE) != 1:
+        raise CheckFailed(f"the write of {source} is not the one line '{OR_WRITE}'")
+    text = text.replace(OR_WRITE, PLAIN_WRITE)
     target = os.path.join(work, os.path.basename(source))
     with open(target, "w") as copy:
         copy.write(re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S))

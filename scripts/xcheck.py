@@ -9,7 +9,7 @@ from icarus import CheckFailed, compile_bench, memory_copy, require_tools, simul
 NAME = "xcheck"
 
 
-def run(replacements, work, timeout):
+def run(design, replacements, work, timeout):
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         raise CheckFailed("FLOW_HOME is not set")
@@ -22,8 +22,13 @@ def run(replacements, work, timeout):
     require_tools()
 
     # Take the RTL files of the top level, with any replacement in place of the file of its name
-    with open("designs/murau_vqm.json") as design:
-        files = json.load(design)["files"]
+    if not os.path.isfile(design):
+        raise CheckFailed(f"design file {design} does not exist")
+    with open(design) as description:
+        files = json.load(description)["files"]
+    for path in files:
+        if not os.path.isfile(path):
+            raise CheckFailed(f"RTL file {path} of {design} does not exist")
     for replacement in replacements:
         if not os.path.isfile(replacement):
             raise CheckFailed(f"replacement {replacement} does not exist")
@@ -43,18 +48,21 @@ def run(replacements, work, timeout):
     print(f"xcheck: compiling {len(files)} RTL files with iverilog")
     compile_bench(command, timeout)
 
-    # Reset, run and read the outputs
+    # Reset, send one frame, read the registers and report the outputs
     simulate(NAME, "xcheck_tb", image, [], os.path.join(work, "xcheck.log"), timeout)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Reset the top level's RTL in Icarus and look for unknown outputs.")
+    parser = argparse.ArgumentParser(description="Reset the top level's RTL in Icarus, send it one frame and look for "
+                                                 "unknown outputs and register reads.")
+    parser.add_argument("--design", default="designs/murau_vqm.json",
+                        help="the design file that lists the RTL, designs/murau_vqm_eco.json for the ECO")
     parser.add_argument("--replace", action="append", default=[],
                         help="a file that takes the place of the RTL file of its name")
     parser.add_argument("--work", default=os.path.join("build/checks", NAME), help="folder for the simulation's files")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for the compile and for the simulation")
     arguments = parser.parse_args()
-    verdict(NAME, lambda: run(arguments.replace, arguments.work, arguments.timeout))
+    verdict(NAME, lambda: run(arguments.design, arguments.replace, arguments.work, arguments.timeout))
     print(f"PASS {NAME}")
 
 
