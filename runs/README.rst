@@ -692,3 +692,5 @@ Blank cells were not recorded for that run. Records:
   shared check runners, the same layouts and verdicts
 - ``xcheck-1.rst``: the four-state reset check widened to one frame and the register reads, run on the ECO's RTL
   too, and the kit memory model's OR write that it met
+- ``threads-1.rst``: the lane and the ECO built at 4 threads, the same databases as at 8, and the placement's
+  mirroring that the clock-tree stage undoes
