@@ -340,7 +340,7 @@ What was run and what rests on estimates
 -----------------------------------------
 
 Both levels and the ECO are built and signed off by one ``make signoff`` from an empty build folder (run
-``signoff-5``): the lane's whole sign-off ends in SIGNOFF PASS with 26 checks, the top's with 28 and the ECO's with
+``signoff-6``): the lane's whole sign-off ends in SIGNOFF PASS with 26 checks, the top's with 28 and the ECO's with
 29. On the same layouts flat timing across the levels, the clocks across levels (318.6 ps insertion and 56.1 ps skew
 at SS for the frozen design, 320.4 ps and 55.1 ps for the ECO), the scan shift simulation, the four-state reset
 check, the ECO's cell-move check and the summed figures pass. The four-state reset check through one frame and the

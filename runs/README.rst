@@ -627,6 +627,34 @@ only. The records beside this file give the cause and the fix.
      - 0
      - 38,824
      - 5,803
+   * - ``signoff-6`` lane
+     - ``make signoff`` from an empty folder with the four-state check widened: PASS, 26 checks; layout as
+       ``signoff-5``
+     - +23.4
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 39,122
+     - 5,336
+   * - ``signoff-6`` top
+     - the same run: PASS, 28 checks; layout as ``signoff-5``
+     - +19.9
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 37,309
+     - 5,588
+   * - ``signoff-6`` ECO
+     - the same run: PASS, 29 checks; layout as ``signoff-5``; every project check but the utilization
+     - +6.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 38,824
+     - 5,803
 
 Blank cells were not recorded for that run. Records:
 
@@ -694,3 +722,5 @@ Blank cells were not recorded for that run. Records:
   too, and the kit memory model's OR write that it met
 - ``threads-1.rst``: the lane and the ECO built at 4 threads, the same databases as at 8, and the placement's
   mirroring that the clock-tree stage undoes
+- ``signoff-6.rst``: ``make signoff`` from a clean checkout with the four-state check widened to a frame and run on
+  the ECO, the same layouts and verdicts
