@@ -1081,7 +1081,11 @@ fixes what remains on the extracted wires, in this order:
    lengthens some nets beyond what repair saw on global routes.
 3. Hold. The early paths that remain get delay buffers, to 5 ps of hold slack, as long as setup keeps 5 ps.
 
-The stage lists these edits as netlist changes and makes them again on the routed database, which no extraction
+Setup and slew are fixed in a first pass and hold in a second, each on its own extraction. A slew buffer splits
+a net and speeds up the paths behind it, while the repair still times the driver's part with the whole net's
+extracted wires. In one pass the lane's hold read 11 ps where the routed layout had 0.2 ps (run lane-hold-1).
+
+Each pass lists its edits as netlist changes and makes them again on the routed database, which no extraction
 has touched. Every existing cell is locked, the new and resized cells are legalized around them, the nets of
 added, moved or resized cells lose their wires, and only those nets are routed again, first globally and then in
 detail. The late change runs on the same procedures (``flow/eco.tcl``).

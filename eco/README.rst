@@ -161,7 +161,7 @@ each flop has its RTL register name. ``flow/murau_vqm_eco/eco.tcl`` then makes t
    wires. Repair may change only the cells and nets of the change: every frozen cell and every net with a frozen
    pin is marked ``dont_touch`` while it runs.
 #. ``eco_finish`` legalizes only the new cells and routes the changed nets again. The shared timing stage
-   (``12_timing_eco``) and the final stage follow as for every level.
+   (``12_timing_eco``, setup and slew, then hold) and the final stage follow as for every level.
 
 Sign-off reads ``signoff/murau_vqm_eco.toml``, whose ``[frozen]`` table holds the ports, pins, pin order,
 outline, placement and clock tree of the frozen top. To check your own build:

@@ -3,7 +3,11 @@
 source flow/load.tcl
 source flow/extract.tcl
 source flow/eco.tcl
-load_stage $build/11_detail_route.odb
+set pass $::env(PASS)
+if {$pass ni {setup hold}} {
+  utl::error FLW 13 "PASS must be setup or hold, not '$pass'"
+}
+load_stage $build/$::env(START).odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -18,9 +22,11 @@ set eco_slew_margin 10
 set eco_rounds 8
 
 # Time on the extracted layout
-extract_layout $build/12_timing_eco.spef
-puts [format "Before: setup %.1f ps at SS, hold %.1f ps" [worst_slack -max -corner slow] [worst_slack -min]]
-report_check_types -max_slew -max_capacitance -violators > $build/reports/12_timing_eco_electrical_before.txt
+set stage 12_timing_eco_$pass
+extract_layout $build/$stage.spef
+puts [format "Before the $pass fixes: setup %.1f ps at SS, hold %.1f ps" [worst_slack -max -corner slow] \
+  [worst_slack -min]]
+report_check_types -max_slew -max_capacitance -violators > $build/reports/${stage}_electrical_before.txt
 set before [netlist_snapshot]
 
 # Swap cells on late paths to their SLVT twins
@@ -32,7 +38,7 @@ set before [netlist_snapshot]
 proc swap_late_cells {margin hold_floor} {
   global build dont_use_cells
   set block [ord::get_db_block]
-  set report $build/reports/12_timing_eco_paths.txt
+  set report $build/reports/12_timing_eco_setup_paths.txt
   report_checks -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin \
     > $report
   set file [open $report]
@@ -62,39 +68,47 @@ proc swap_late_cells {margin hold_floor} {
   return $swapped
 }
 
-set total 0
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {[worst_slack -max -corner slow] >= $eco_setup_margin} {
-    break
-  }
-  set swapped [swap_late_cells $eco_setup_margin $eco_hold_floor]
-  incr total $swapped
+# Fix setup and slew in the first pass, and hold in the second
+# A slew buffer speeds up the paths behind it, but the repair leaves the driver's part of a split net with the
+# whole net's extracted wires, so that hold read 11 ps too well (lane-hold-1). Hold is therefore repaired only
+# after the first pass's edits are routed and extracted again.
+if {$pass eq "setup"} {
+  set total 0
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    if {[worst_slack -max -corner slow] >= $eco_setup_margin} {
+      break
+    }
+    set swapped [swap_late_cells $eco_setup_margin $eco_hold_floor]
+    incr total $swapped
 
-  # Read the parasitics again: the swapped cells' pins lose theirs, and the slack then reads a nanosecond short
-  read_spef $build/12_timing_eco.spef
-  puts [format "Round %d: swapped %d cells, setup %.1f ps at SS, hold %.1f ps" $round $swapped \
-    [worst_slack -max -corner slow] [worst_slack -min]]
-  if {$swapped == 0} {
-    break
+    # Read the parasitics again: the swapped cells' pins lose theirs, and the slack then reads a nanosecond short
+    read_spef $build/$stage.spef
+    puts [format "Round %d: swapped %d cells, setup %.1f ps at SS, hold %.1f ps" $round $swapped \
+      [worst_slack -max -corner slow] [worst_slack -min]]
+    if {$swapped == 0} {
+      break
+    }
   }
+  puts "Swapped $total cells to SLVT"
+
+  # Buffer or size the drivers of slow edges and heavy loads
+  # The detailed route lengthens some nets beyond what repair saw on global routes. New nets are timed without
+  # wires, which the second pass's extraction corrects.
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  puts [format "After slew repair: setup %.1f ps at SS, hold %.1f ps" [worst_slack -max -corner slow] \
+    [worst_slack -min]]
 }
-puts "Swapped $total cells to SLVT"
-
-# Buffer or size the drivers of slow edges and heavy loads
-# The detailed route lengthens some nets beyond what repair saw on global routes. New nets are timed without
-# wires, which the next stage's extraction corrects.
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-puts [format "After slew repair: setup %.1f ps at SS, hold %.1f ps" [worst_slack -max -corner slow] \
-  [worst_slack -min]]
 
 # Delay the early paths that remain
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 5
-puts [format "After hold repair: setup %.1f ps at SS, hold %.1f ps" [worst_slack -max -corner slow] \
-  [worst_slack -min]]
+if {$pass eq "hold"} {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 5
+  puts [format "After hold repair: setup %.1f ps at SS, hold %.1f ps" [worst_slack -max -corner slow] \
+    [worst_slack -min]]
+}
 
 # List the changes for the step that applies them on the routed database
-write_netlist_changes $before $build/12_timing_eco_changes.txt
-report_check_types -max_slew -max_capacitance -violators > $build/reports/12_timing_eco_electrical.txt
+write_netlist_changes $before $build/${stage}_changes.txt
+report_check_types -max_slew -max_capacitance -violators > $build/reports/${stage}_electrical.txt
 
 # Report on the same parasitics
-report_stage 12_timing_eco ""
+report_stage $stage ""
