@@ -162,7 +162,7 @@ synchronizer. They are bounded to one core period with no hold check. In ``shift
 200 MHz waveform, because the chains pass from the ``hclk`` tree to the ``clk`` tree.
 
 The clock trees are inside the block. At the slow corner the top's registers see ``clk`` on average 282.2 ps after
-the pin (``make clock-levels`` on ``signoff-3``). The targets are at most 350 ps of insertion and 80 ps of skew from
+the pin (``make clock-levels`` on ``signoff-7``). The targets are at most 350 ps of insertion and 80 ps of skew from
 the ``clk`` pin to every register and memory clock pin of both levels, and the routed levels reach 318.6 ps and
 56.1 ps. Account for the measured insertion when you balance the chip's tree to the block.
 
@@ -216,7 +216,7 @@ constrained as driven by ``BUFx2_ASAP7_75t_L`` and every output as loaded with 4
      - one core period to the synchronizer, no hold check
 
 The minimum input and output delay is 0 ps on every port. The block meets every port budget in both modes at SS and
-FF in ``signoff-3``, with ``m_axis_blur_tready`` registered in the output stage.
+FF in ``signoff-7``, with ``m_axis_blur_tready`` registered in the output stage.
 
 Resets and modes
 ----------------
@@ -273,30 +273,31 @@ The 3% drop limit per rail is shared as 2.4% for the top and 0.6% for the lane, 
    * - static drop, top
      - 2.4%
      - 1.33% (VSS)
-     - ``signoff-3``
+     - ``signoff-7``
    * - static drop, lane
      - 0.6%
      - 0.45% (VSS)
-     - ``signoff-3``
+     - ``signoff-7``
    * - static drop, levels added
      - 3%
      - 1.77% (VSS)
-     - ``make levels-figures`` (``signoff-3``)
+     - ``make levels-figures`` (``signoff-7``)
    * - power of the block on the sustained workload at 1.2 GHz
      -
      - 95.3 mW at the typical corner, with the lane
-     - ``signoff-3``
+     - ``signoff-7``
    * - power of the lane on the same workload
      -
      - 63.9 mW at the typical corner
-     - ``signoff-3``
+     - ``signoff-7``
 
 ECO figures
 -----------
 
 The ECO is built on the frozen top's routed database (``make eco-layout eco-gds``) and signed off with
-``signoff/murau_vqm_eco.toml`` in the clean sign-off run ``signoff-3`` (records ``runs/eco-9.rst`` and
-``runs/signoff-3.rst``). Its outline, pins, macro placement and lane are the frozen design's.
+``signoff/murau_vqm_eco.toml`` in the clean sign-off run ``signoff-7`` (records ``runs/eco-9.rst``,
+``runs/lane-hold-1.rst`` and ``runs/signoff-7.rst``). Its outline, pins, macro placement and lane are the frozen
+design's.
 
 .. list-table::
    :header-rows: 1
@@ -307,10 +308,10 @@ The ECO is built on the frozen top's routed database (``make eco-layout eco-gds`
      - ECO top
    * - standard cells
      - 37,309
-     - 38,824 (1,531 added, 16 removed, 0 moved)
+     - 38,823 (1,530 added, 16 removed, 0 moved)
    * - setup slack at SS, hold slack at FF
      - +19.9 ps, +5.4 ps
-     - +6.7 ps, +5.1 ps
+     - +6.6 ps, +5.4 ps
    * - static drop of the top, worse rail
      - 1.33%
      - 1.33%
@@ -319,13 +320,13 @@ The ECO is built on the frozen top's routed database (``make eco-layout eco-gds`
      - 95.7 mW
    * - clock insertion and skew across levels, SS
      - 318.6 ps, 56.1 ps
-     - 320.4 ps, 55.1 ps (``make levels-eco``)
+     - 320.4 ps, 54.9 ps (``make levels-eco``)
    * - scan chains
      - 8 of 1,334 or 1,335 flops
      - 8 of 1,334 to 1,439 flops
    * - flat timing, setup at SS and hold at FF
-     - +19.9 ps, +0.2 ps
-     - +6.7 ps, +0.2 ps
+     - +19.9 ps, +5.4 ps
+     - +6.6 ps, +5.4 ps
 
 The ECO's new flops join the existing clock leaves, so its clock insertion and spread stay close to the frozen
 design's. Balance your chip's tree to the block's clock pin as for the frozen design.
@@ -340,9 +341,9 @@ What was run and what rests on estimates
 -----------------------------------------
 
 Both levels and the ECO are built and signed off by one ``make signoff`` from an empty build folder (run
-``signoff-6``): the lane's whole sign-off ends in SIGNOFF PASS with 26 checks, the top's with 28 and the ECO's with
+``signoff-7``): the lane's whole sign-off ends in SIGNOFF PASS with 26 checks, the top's with 28 and the ECO's with
 29. On the same layouts flat timing across the levels, the clocks across levels (318.6 ps insertion and 56.1 ps skew
-at SS for the frozen design, 320.4 ps and 55.1 ps for the ECO), the scan shift simulation, the four-state reset
+at SS for the frozen design, 320.4 ps and 54.9 ps for the ECO), the scan shift simulation, the four-state reset
 check, the ECO's cell-move check and the summed figures pass. The four-state reset check through one frame and the
 register reads passes on the frozen and the ECO's RTL (run ``xcheck-1``). The final floorplan check passes except its
 utilization, 49.6% of the locked core against 52% +- 2 (50.0% with the ECO). Both sets of views come from the

@@ -655,6 +655,43 @@ only. The records beside this file give the cause and the fix.
      - 0
      - 38,824
      - 5,803
+   * - ``lane-hold-1`` lane
+     - last-violations stage in two passes, from ``signoff-6``'s detailed route: one hold buffer on the scan hop
+       that the slew buffers had taken from 42.1 ps to 0.2 ps; flow hold 11.4 ps
+     - +23.4
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 39,123
+     - 5,337
+   * - ``signoff-7`` lane
+     - ``make signoff`` from an empty folder with the two-pass last-violations stage: PASS, 26 checks
+     - +23.4
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 39,123
+     - 5,337
+   * - ``signoff-7`` top
+     - the same run: PASS, 28 checks; layout as ``signoff-6``; flat hold +5.4 ps
+     - +19.9
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 37,309
+     - 5,588
+   * - ``signoff-7`` ECO
+     - the same run: PASS, 29 checks; every project check but the utilization
+     - +6.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 38,823
+     - 5,803
 
 Blank cells were not recorded for that run. Records:
 
@@ -724,3 +761,7 @@ Blank cells were not recorded for that run. Records:
   mirroring that the clock-tree stage undoes
 - ``signoff-6.rst``: ``make signoff`` from a clean checkout with the four-state check widened to a frame and run on
   the ECO, the same layouts and verdicts
+- ``lane-hold-1.rst``: the lane's hold read 11 ps too well after a slew buffer split a net, and the last-violations
+  stage's second pass on a fresh extraction
+- ``signoff-7.rst``: ``make signoff`` from a clean checkout with the two-pass stage: the lane's hold at +12.1 ps,
+  the top's layout unchanged, the ECO rebuilt

@@ -11,7 +11,7 @@ murau_vqm,frame_cycles_4k,1.2573e+07
 murau_vqm,hold_slack_ns,0.005359
 murau_vqm,max_delays_ns,5.833
 murau_vqm,period_ns,0.833
-murau_vqm,power_mw,95.3285
+murau_vqm,power_mw,95.3288
 murau_vqm,setup_slack_ns,0.019867
 murau_vqm,synth_cells,33110
 murau_vqm,timed_endpoints,26092
@@ -19,33 +19,33 @@ murau_vqm,wire_length_um,228169
 murau_vqm_eco,bench_pairs_per_kcycle,760
 murau_vqm_eco,bench_score_latency,1547
 murau_vqm_eco,bench_turnaround_cycles,1236
-murau_vqm_eco,cell_area_um2,5802.81
+murau_vqm_eco,cell_area_um2,5802.74
 murau_vqm_eco,core_area_um2,60214.2
 murau_vqm_eco,die_area_um2,61308.9
 murau_vqm_eco,excepted_endpoints,219
 murau_vqm_eco,exceptions,11
 murau_vqm_eco,frame_cycles_4k,1.2573e+07
 murau_vqm_eco,frozen_cells_moved_pct,0.0428851
-murau_vqm_eco,hold_slack_ns,0.005058
+murau_vqm_eco,hold_slack_ns,0.005358
 murau_vqm_eco,max_delays_ns,5.833
 murau_vqm_eco,period_ns,0.833
-murau_vqm_eco,power_mw,95.6905
-murau_vqm_eco,setup_slack_ns,0.006725
+murau_vqm_eco,power_mw,95.688
+murau_vqm_eco,setup_slack_ns,0.00659
 murau_vqm_eco,synth_cells,34271
 murau_vqm_eco,timed_endpoints,26672
-murau_vqm_eco,wire_length_um,259815
+murau_vqm_eco,wire_length_um,259778
 vqm_lane,bench_pairs_per_kcycle,760
 vqm_lane,bench_score_latency,1547
 vqm_lane,bench_turnaround_cycles,1236
-vqm_lane,cell_area_um2,5336.44
+vqm_lane,cell_area_um2,5336.51
 vqm_lane,core_area_um2,25324.4
 vqm_lane,die_area_um2,25669.8
 vqm_lane,excepted_endpoints,0
 vqm_lane,exceptions,2
-vqm_lane,hold_slack_ns,0.000183
+vqm_lane,hold_slack_ns,0.012113
 vqm_lane,period_ns,0.833
-vqm_lane,power_mw,63.8765
+vqm_lane,power_mw,63.8768
 vqm_lane,setup_slack_ns,0.023422
 vqm_lane,synth_cells,32776
 vqm_lane,timed_endpoints,20922
-vqm_lane,wire_length_um,262912
+vqm_lane,wire_length_um,262913
