@@ -236,8 +236,32 @@ AHB-Lite slave
 The slave serves 32-bit word accesses in an 8 KB window: registers below 0x1000 and the model from 0x1000.
 ``haddr[1:0]`` and ``hsize`` are ignored, so every access reads or writes a whole word. A transfer is taken when
 ``hsel``, ``htrans[1]`` and ``hready`` are high. Every transfer crosses into the core domain and back, so
-``hreadyout`` stays low for several ``hclk`` cycles (about 8) in its data phase. Burst transfers are served as
-single transfers, one after another.
+``hreadyout`` stays low for several ``hclk`` cycles in its data phase. Burst transfers are served as single
+transfers, one after another.
+
+When both resets are high and neither has changed since the previous transfer was taken, a transfer's data phase
+has at most the cycles below with ``hreadyout`` low. T\ :sub:`clk` and T\ :sub:`hclk` are the two clock periods,
+and ``floor`` rounds down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - transfer
+     - ``hreadyout`` low, at most
+     - at 1.2 GHz and 500 MHz
+   * - register read or write, OKAY
+     - 7 + floor(11 T\ :sub:`clk` / T\ :sub:`hclk`)
+     - 11 cycles
+   * - model window read, OKAY
+     - 7 + floor(13 T\ :sub:`clk` / T\ :sub:`hclk`)
+     - 12 cycles
+   * - ERROR answer from the core domain
+     - one cycle more than the same access with OKAY
+     - 12 or 13 cycles
+
+The bound holds for a transfer that follows the previous one at once, which waits for the previous acknowledge to
+fall before its own request rises. A transfer next to a reset ends as the rules below and in `Resets`_ say.
 
 The slave answers with an ERROR response (``hresp`` high for two cycles, ``hreadyout`` low in the first) when:
 

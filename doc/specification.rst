@@ -692,6 +692,35 @@ returns to idle under its own reset. A synchronized copy of the core reset makes
 core domain is in reset, and end a waiting transfer with ERROR. No access in the core domain waits for an
 evaluation, so the core half always finishes within a few cycles.
 
+The interface guide's bound on the wait states adds up the worst case of every step below. A synchronizer is
+counted as three edges of its receiving clock, two for its flops and one more when the first flop meets its input
+changing. The count starts at the ``hclk`` edge that takes the transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - at most
+   * - request rises: at the next edge, or, right after an earlier transfer, once its acknowledge has fallen (the
+       old request falls at least one ``hclk`` cycle before the new transfer is taken, is seen low in 3 ``clk``
+       cycles, the acknowledge falls 1 ``clk`` cycle later, is seen low in 3 ``hclk`` cycles, and the request rises
+       at the next edge)
+     - 3 T\ :sub:`hclk` + 4 T\ :sub:`clk`
+   * - request seen in the core domain
+     - 3 T\ :sub:`clk`
+   * - access taken, decoded, issued and answered by its unit, acknowledge raised
+     - 4 T\ :sub:`clk`, 6 for a model read, whose memory read takes two cycles more
+   * - acknowledge seen in the AHB half, ``hreadyout`` raised at the next edge
+     - 4 T\ :sub:`hclk`
+
+The edge that raises ``hreadyout`` is therefore at most 7 T\ :sub:`hclk` + 11 T\ :sub:`clk` after the edge that
+took the transfer, and ``hreadyout`` is low at every edge up to and including it, which gives
+7 + floor(11 T\ :sub:`clk` / T\ :sub:`hclk`) cycles. An ERROR answer raises ``hresp`` at that edge and ``hreadyout``
+one edge later. An address that no unit owns is answered one ``clk`` cycle sooner. The testbench holds every
+transfer that the bound covers to it (assertion ``ahb_wait_bound_met``) and sees at most 8 cycles, since a
+simulated synchronizer always takes two edges (``runs/ahb-wait-1.rst``).
+
 Levels
 ------
 

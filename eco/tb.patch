@@ -20,7 +20,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    // interface limits
    localparam real RST_N_MIN_NS = 8.0;
    localparam real CORE_RESET_SEEN_NS = 6.0;
-@@ -174,6 +180,7 @@
+@@ -181,6 +187,7 @@
    logic [127:0] model [0:MAX_VECTORS-1];
    logic [47:0] config_writes [0:MAX_CONFIG-1];
    logic [39:0] frame_words [0:MAX_FRAMES*FRAME_WORDS-1];
@@ -28,7 +28,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
  
    // case structure
    int pair_count;
-@@ -185,6 +192,7 @@
+@@ -192,6 +199,7 @@
    int stripe_count;
    int width_max;
    int case_num_vectors;
@@ -36,7 +36,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    bit pair_interior [0:MAX_PAIRS-1];
    bit pair_produces [0:MAX_PAIRS-1];
    int row_coarse_beats [0:MAX_PAIRS-1];
-@@ -356,6 +364,7 @@
+@@ -374,6 +382,7 @@
    bit window_requested;
    realtime window_request_time;
    logic [127:0] model_mirror [0:MAX_VECTORS-1];
@@ -44,7 +44,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
  
    // Report a failed check and keep going, so one run shows every mismatch
    function automatic void report_error(string message);
-@@ -428,6 +437,7 @@
+@@ -446,6 +455,7 @@
      int prev_total;
      int row;
      int coarse_total;
@@ -52,7 +52,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      logic [15:0] user;
      folder = {"tests/cases/", case_name, "/"};
      for (int i = 0; i < 8; i++) header[i] = 32'hFFFF_FFFF;
-@@ -456,6 +466,16 @@
+@@ -474,6 +484,16 @@
      if (config_count > 0) $readmemh({folder, "config.hex"}, config_writes);
      $readmemh({folder, "frames.hex"}, frame_words);
  
@@ -69,7 +69,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      // find stripes, frames and interior pairs
      frame = -1;
      width = 0;
-@@ -718,6 +738,8 @@
+@@ -747,6 +767,8 @@
      for (int v = 0; v < MAX_VECTORS; v++) begin
        model_mirror[v] = 0;
      end
@@ -78,7 +78,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
  
      // idle ports
      clk = 0;
-@@ -1774,6 +1796,27 @@
+@@ -1853,6 +1875,27 @@
      end
    endtask
  
@@ -106,7 +106,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    // Run shared procedures in one service process. Verilator inlines every task call into its caller, and with the
    // procedures inlined at each call the bench takes minutes to build.
    localparam int SERVICE_WINDOW_OPEN = 1;
-@@ -1784,6 +1827,8 @@
+@@ -1863,6 +1906,8 @@
    localparam int SERVICE_RUN_FRAMES = 6;
    localparam int SERVICE_CHECK_AFTER_SCORE = 7;
    localparam int SERVICE_FINISH_STREAMS = 8;
@@ -115,7 +115,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
  
    task automatic call_service(int operation, int number = 0, bit flag = 0, logic [127:0] vector = 0, string text = "");
      service_operation = operation;
-@@ -1810,6 +1855,8 @@
+@@ -1889,6 +1934,8 @@
        else if (service_operation == SERVICE_RUN_FRAMES) run_frames_steps(service_number, service_flag);
        else if (service_operation == SERVICE_CHECK_AFTER_SCORE) check_after_score_steps(service_number);
        else if (service_operation == SERVICE_FINISH_STREAMS) finish_streams_steps();
@@ -124,7 +124,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
        service_done = 1;
      end
    end
-@@ -1846,6 +1893,14 @@
+@@ -1925,6 +1972,14 @@
      call_service(SERVICE_FINISH_STREAMS);
    endtask
  
@@ -139,7 +139,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    // Tests
  
    task automatic test_workload();
-@@ -2382,17 +2437,20 @@
+@@ -2489,17 +2544,20 @@
        address[count] = ADDR_OFFSET + 13'(4 * i);
        reset_value[count++] = 0;
      end
@@ -162,7 +162,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      address[count++] = 13'h0FC;
      address[count++] = 13'h160;
      address[count++] = 13'h3A4;
-@@ -2400,12 +2458,21 @@
+@@ -2507,12 +2565,21 @@
      address[count++] = 13'hFFC;
    endfunction
  
@@ -184,7 +184,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    // Reset values, access rules and read-back of every register
    task automatic check_register_map();
      logic [12:0] address [0:63];
-@@ -2435,7 +2502,7 @@
+@@ -2542,7 +2609,7 @@
        ahb_access(1, ADDR_WINDOW, 32'h1, unused, outcome, i == 0 ? 2'b10 : 2'(i - 1), 3'b010, i != 0);
      reg_check(ADDR_WINDOW, 0, "WINDOW after cycles that were no transfer");
  
@@ -193,7 +193,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      for (int i = 1; i < count; i++)
        reg_write(address[i], address[i] == ADDR_WINDOW ? 32'hFFFF_FFFE : 32'hFFFF_FFFF,
                  window_register(address[i]) ? AHB_ERROR : AHB_OKAY);
-@@ -2446,7 +2513,19 @@
+@@ -2553,7 +2620,19 @@
        reg_read(ADDR_MODEL + 13'(i * 'h554), value, AHB_ERROR);
      end
      for (int i = 0; i < count; i++)
@@ -214,7 +214,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      for (int i = 0; i < 24; i += 7) reg_check(ADDR_TOTAL + 13'(4 * i), 0, "TOTAL after a write");
      reg_write(ADDR_WINDOW, 32'hFFFF_FFFE);
      reg_check(ADDR_WINDOW, 0, "WINDOW after a write of its unused bits");
-@@ -2460,16 +2539,17 @@
+@@ -2567,16 +2646,17 @@
      reg_check(ADDR_BIAS, 32'hA5A5_5A5A, "BIAS written with a byte size at a byte address");
      for (int round = 0; round < 2; round++) begin
        for (int i = 0; i < named; i++) begin
@@ -235,7 +235,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      end
  
      // a read returns the stored vector, never the staging register
-@@ -2483,11 +2563,14 @@
+@@ -2590,11 +2670,14 @@
      model_mirror[252] = 128'h5A5A_0003_5A5A_0002_5A5A_0001_5A5A_0000;
      for (int v = 251; v < 256; v++) if (v != 254) check_vector(v, model_mirror[v], "after a commit");
  
@@ -251,7 +251,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    endtask
  
    // The model window against a frame in flight, and a frame held at its eof pair
-@@ -2653,9 +2736,242 @@
+@@ -2763,9 +2846,242 @@
      report_pace();
    endtask
  
@@ -494,7 +494,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      return "small";
    endfunction
  
-@@ -2689,6 +3005,9 @@
+@@ -2800,6 +3116,9 @@
      else if (test_name == "regs") test_regs();
      else if (test_name == "pause") test_pause();
      else if (test_name == "edge") test_edge();
@@ -503,4 +503,4 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
 +    else if (test_name == "mask_reset_core") test_mask_reset_core();
      else report_error($sformatf("unknown test %s", test_name));
      progress($sformatf("%0d AHB transfers, %0d pairs taken", ahb_count, pairs_taken));
-     progress($sformatf("at most %0d blurred-luma samples owed, and %0d more pairs needing a previous-luma sample than samples taken",
+     progress($sformatf("%0d AHB transfers held to the wait-state bound, at most %0d cycles with hreadyout low",

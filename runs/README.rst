@@ -765,3 +765,5 @@ Blank cells were not recorded for that run. Records:
   stage's second pass on a fresh extraction
 - ``signoff-7.rst``: ``make signoff`` from a clean checkout with the two-pass stage: the lane's hold at +12.1 ps,
   the top's layout unchanged, the ECO rebuilt
+- ``ahb-wait-1.rst``: the bound on the AHB wait states in the interface guide, its derivation, and the bench's
+  check of it, which fails on an acknowledge 16 ``clk`` cycles late

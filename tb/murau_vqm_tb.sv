@@ -356,6 +356,10 @@ module murau_vqm_tb;
   realtime ahb_end_time;
   bit ahb_error_first;
   int ahb_count;
+  realtime reset_change_time;
+  realtime ahb_transfer_start;
+  int ahb_wait_checks;
+  int ahb_wait_max;
 
   // service process
   bit service_go;
@@ -727,6 +731,10 @@ module murau_vqm_tb;
     ahb_end_time = 0;
     ahb_error_first = 0;
     ahb_count = 0;
+    reset_change_time = 0;
+    ahb_transfer_start = -1;
+    ahb_wait_checks = 0;
+    ahb_wait_max = 0;
     service_go = 0;
     service_done = 0;
     service_operation = 0;
@@ -806,6 +814,9 @@ module murau_vqm_tb;
       sample_core();
     end
   end
+
+  // Note the last change of either reset
+  always @(rst_n, hresetn) reset_change_time = $realtime;
 
   // hready follows the only slave's hreadyout
   initial begin : ahb_ready
@@ -1413,6 +1424,13 @@ module murau_vqm_tb;
     end
   endfunction
 
+  // Give the interface guide's bound on cycles with hreadyout low
+  function automatic int ahb_wait_bound(bit model_read, bit error);
+    int core_cycles;
+    core_cycles = model_read ? 13 : 11;
+    return 7 + $rtoi(core_cycles * period_ns / HCLK_PERIOD_NS) + (error ? 1 : 0);
+  endfunction
+
   // Run one AHB-Lite transfer: address phase, then data phase until hreadyout, an hresetn pulse or a time-out
   task automatic ahb_transfer(input bit write, input logic [12:0] address, input logic [31:0] write_data,
                               output logic [31:0] read_data, output int outcome,
@@ -1420,7 +1438,9 @@ module murau_vqm_tb;
     bit taken;
     bit transfer;
     bit reset_long;
+    bit bounded;
     int cycles;
+    int bound;
     if ($realtime != ahb_drive_time) begin
       @(posedge hclk);
       #(DRIVE_NS * 1ns);
@@ -1447,6 +1467,8 @@ module murau_vqm_tb;
       if (hreadyout === 1'b1) begin
         taken = 1;
         reset_long = !rst_n && now_ns() + SAMPLE_NS - rst_n_fall_time / 1ns >= CORE_RESET_SEEN_NS;
+        bounded = transfer && rst_n && hresetn && ahb_transfer_start >= 0 && reset_change_time < ahb_transfer_start;
+        if (transfer) ahb_transfer_start = $realtime;
         break;
       end
       @(posedge hclk);
@@ -1499,6 +1521,16 @@ module murau_vqm_tb;
       end
       if (judging && reset_long && outcome == AHB_OKAY)
         report_error($sformatf("AHB transfer to %h taken while the core domain was in reset ended OKAY", address));
+
+      // Hold the wait states to their bound when no reset changed since the previous transfer was taken
+      if (bounded && outcome != AHB_CUT && reset_change_time < ahb_transfer_start) begin
+        bound = ahb_wait_bound(address[12] && !write, outcome == AHB_ERROR);
+        ahb_wait_checks++;
+        if (cycles > ahb_wait_max) ahb_wait_max = cycles;
+        ahb_wait_bound_met: assert (cycles <= bound)
+          else report_error($sformatf("AHB transfer to %h (write %b, %s) had %0d cycles with hreadyout low, bound %0d",
+                                      address, write, outcome_name(outcome), cycles, bound));
+      end
     end
     ahb_end_time = $realtime;
     ahb_count++;
@@ -2770,6 +2802,9 @@ module murau_vqm_tb;
     else if (test_name == "edge") test_edge();
     else report_error($sformatf("unknown test %s", test_name));
     progress($sformatf("%0d AHB transfers, %0d pairs taken", ahb_count, pairs_taken));
+    progress($sformatf("%0d AHB transfers held to the wait-state bound, at most %0d cycles with hreadyout low",
+                       ahb_wait_checks, ahb_wait_max));
+    if (ahb_wait_checks == 0) report_error("no AHB transfer was held to the wait-state bound");
     progress($sformatf("at most %0d blurred-luma samples owed, and %0d more pairs needing a previous-luma sample than samples taken",
                        blur_owed_max, prev_ahead_max));
     progress($sformatf("m_axis_blur read 0 after %0d core resets, over %0d cycles; %0d samples left at one a cycle after %0d long holds",
