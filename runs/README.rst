@@ -767,3 +767,5 @@ Blank cells were not recorded for that run. Records:
   the top's layout unchanged, the ECO rebuilt
 - ``ahb-wait-1.rst``: the bound on the AHB wait states in the interface guide, its derivation, and the bench's
   check of it, which fails on an acknowledge 16 ``clk`` cycles late
+- ``signoff-8.rst``: ``make signoff`` from a clean checkout with the wait-state check in the bench, the same layouts
+  and verdicts
