@@ -294,7 +294,7 @@ The 3% drop limit per rail is shared as 2.4% for the top and 0.6% for the lane, 
 ECO figures
 -----------
 
-The ECO is built on the frozen top's routed database (``make eco-layout eco-gds``) and signed off with
+The ECO is built on the frozen top's routed database (``make eco-layout eco-gds``) and checked with
 ``signoff/murau_vqm_eco.toml`` in the clean sign-off run ``signoff-7`` (records ``runs/eco-9.rst``,
 ``runs/lane-hold-1.rst`` and ``runs/signoff-7.rst``). Its outline, pins, macro placement and lane are the frozen
 design's.
@@ -340,14 +340,15 @@ passes, and against a copy with one detail-loss memory moved by 2 um, which fail
 What was run and what rests on estimates
 -----------------------------------------
 
-Both levels and the ECO are built and signed off by one ``make signoff`` from an empty build folder (run
-``signoff-7``): the lane's whole sign-off ends in SIGNOFF PASS with 26 checks, the top's with 28 and the ECO's with
-29. On the same layouts flat timing across the levels, the clocks across levels (318.6 ps insertion and 56.1 ps skew
-at SS for the frozen design, 320.4 ps and 54.9 ps for the ECO), the scan shift simulation, the four-state reset
-check, the ECO's cell-move check and the summed figures pass. The four-state reset check through one frame and the
-register reads passes on the frozen and the ECO's RTL (run ``xcheck-1``). The final floorplan check passes except its
-utilization, 49.6% of the locked core against 52% +- 2 (50.0% with the ECO). Both sets of views come from the
-folder of that run.
+Both levels and the ECO are built and checked by one ``make signoff`` from an empty build folder (run
+``signoff-7``, whose layouts and figures run ``signoff-8`` built again the same): the lane's whole sign-off ends in
+SIGNOFF PASS with 26 checks, the top's with 28 and the ECO's with 29. On the same layouts flat timing across the
+levels, the clocks across levels (318.6 ps insertion and 56.1 ps skew at SS for the frozen design, 320.4 ps and
+54.9 ps for the ECO), the scan shift simulation, the four-state reset check, the ECO's cell-move check and the summed
+figures pass. The four-state reset check through one frame and the register reads passes on the frozen and the
+ECO's RTL (run ``xcheck-1``). The final floorplan check passes except its utilization, 49.6% of the locked core
+against 52% +- 2 (50.0% with the ECO), so the block is not signed off. Both sets of views come from the folder of
+``signoff-8``, on which run ``release-1`` passed the release bars of ``signoff`` at both levels and on the ECO.
 
 These figures rest on estimates:
 
@@ -360,3 +361,43 @@ These figures rest on estimates:
   each 256x64 at full rate. Each 256x128 takes its Liberty figure (about 3.4 mW) plus 0.64 mW, and each 256x64
   its Liberty figure, which is above 2.5 mW. The power and static-drop figures above rest on these values and on
   the assumed bump grid.
+
+What the sign-off checks leave out
+----------------------------------
+
+``signoff`` prints a note wherever a check leaves something out or estimates it. The notes of the release runs of
+both designs (run ``release-1``) are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - check
+     - what it leaves out
+   * - DRC
+     - The kit has no sign-off deck, so the flow's KLayout deck runs, and each run checks a fifth of the die's
+       10 um windows, drawn by a seed (128 of the top's 640, 55 of the lane's 272). Markers of the 19 rules that
+       the kit's stock blocks break too (about 125,000 at the top) are counted and not judged. The memories are
+       black boxes, checked by their LEF pins. Run ``release-1`` drew 15 such fifths of the lane, 9 of the top and 7
+       of the ECO, with no marker judged in any. The draws can overlap, and the windows that none took are not
+       known.
+   * - LVS
+     - No device is extracted, since the kit has no LVS deck. Each cell's layout is held to the library's, and the
+       GDS's metal and vias are traced to every pin, supplies included. At the top the lane is traced to its pins
+       only, and the lane's own run checks inside it.
+   * - equivalence and RTL comparison
+     - Compared with ``scan_en`` low, without the scan outputs. At the top and on the ECO, 18 of about 19,000
+       compare points of the RTL comparison (the carry bits ``u_fusion.u_loop.product_carry``) rest on 20,000
+       random cycles, not on a proof.
+   * - crossings
+     - Structure only. Gray coding, pulse widths and the stability of the data are left to the testbench, and the
+       ``shift`` mode is not searched.
+   * - timing
+     - Memory paths rest on the typical-only Liberty. The top times the lane by its Liberty views, and the
+       project's flat timing covers the paths across the boundary. One set of RC rules serves the slow and the
+       fast corner. Neither Liberty nor the SDC limits fanout. ``rst_n`` is timed by its maximum delay alone.
+   * - routing
+     - Nets with a non-default rule are held to the LEF's spacing, not to their rule's.
+   * - power and static drop
+     - The activity comes from a simulation without cell delays, so glitch power is left out. The drop is static,
+       with ideal supplies at the top's bump points and at the lane's supply pins.

@@ -692,6 +692,33 @@ only. The records beside this file give the cause and the fix.
      - 0
      - 38,823
      - 5,803
+   * - ``release-1`` lane
+     - ``signoff --release`` on ``signoff-8``'s layout: PASS, 27 checks; DRC in 15 draws of windows
+     - +23.4
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 39,123
+     - 5,337
+   * - ``release-1`` top
+     - the same on the top: PASS, 29 checks; DRC in 9 draws of windows
+     - +19.9
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 37,309
+     - 5,588
+   * - ``release-1`` ECO
+     - the same on the ECO: PASS, 30 checks; DRC in 7 draws of windows
+     - +6.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 38,823
+     - 5,803
 
 Blank cells were not recorded for that run. Records:
 
@@ -769,3 +796,5 @@ Blank cells were not recorded for that run. Records:
   check of it, which fails on an acknowledge 16 ``clk`` cycles late
 - ``signoff-8.rst``: ``make signoff`` from a clean checkout with the wait-state check in the bench, the same layouts
   and verdicts
+- ``release-1.rst``: the release bars of ``signoff`` on the layouts of ``signoff-8``, and DRC on more draws of each
+  die's windows
