@@ -376,11 +376,11 @@ both designs (run ``release-1``) are these.
      - what it leaves out
    * - DRC
      - The kit has no sign-off deck, so the flow's KLayout deck runs, and each run checks a fifth of the die's
-       10 um windows, drawn by a seed (128 of the top's 640, 55 of the lane's 272). Markers of the 19 rules that
-       the kit's stock blocks break too (about 125,000 at the top) are counted and not judged. The memories are
-       black boxes, checked by their LEF pins. Run ``release-1`` drew 15 such fifths of the lane, 9 of the top and 7
-       of the ECO, with no marker judged in any. The draws can overlap, and the windows that none took are not
-       known.
+       10 um windows, drawn by a seed (128 of the top's 640, 55 of the lane's 272). Markers in the rules that the
+       kit's stock blocks break too (about 125,000 in 19 or 20 rules at the top) are counted and not judged. The
+       memories are black boxes, checked by their LEF pins. Run ``release-1`` drew 15 such fifths of the lane, 9
+       of the top and 7 of the ECO, with no marker judged in any. The draws can overlap, and the windows that none
+       took are not known.
    * - LVS
      - No device is extracted, since the kit has no LVS deck. Each cell's layout is held to the library's, and the
        GDS's metal and vias are traced to every pin, supplies included. At the top the lane is traced to its pins
