@@ -1,9 +1,22 @@
+diff -ruN a/rtl/murau_vqm.sv b/rtl/murau_vqm.sv
+--- a/rtl/murau_vqm.sv
++++ b/rtl/murau_vqm.sv
+@@ -382,6 +382,7 @@
+     .px_last_col    (px_last_col),
+     .px_eos         (px_eos),
+     .px_eof         (px_eof),
++    .frame_start    (frame_start),
+     .rb_valid       (rb_select[UNIT_DLM]),
+     .rb_write       (rb_write),
+     .rb_addr        (rb_addr),
 diff -ruN a/rtl/vqm_dlm.sv b/rtl/vqm_dlm.sv
 --- a/rtl/vqm_dlm.sv
 +++ b/rtl/vqm_dlm.sv
-@@ -15,10 +15,10 @@
+@@ -14,11 +14,12 @@
+   input  logic        px_last_col,
    input  logic        px_eos,
    input  logic        px_eof,
++  input  logic        frame_start,
  
 -  // register bus, writes ignored in this release
 +  // register bus
@@ -14,7 +27,7 @@ diff -ruN a/rtl/vqm_dlm.sv b/rtl/vqm_dlm.sv
    input  logic [12:2] rb_addr,
    input  logic [31:0] rb_wdata,
    /* verilator lint_on UNUSEDSIGNAL */
-@@ -34,6 +34,17 @@
+@@ -34,6 +35,16 @@
    output logic        dlm_frame_done
  );
  
@@ -26,7 +39,6 @@ diff -ruN a/rtl/vqm_dlm.sv b/rtl/vqm_dlm.sv
 +  // masking coefficients
 +  logic [LEVELS-1:0][7:0] mask_written;
 +  logic [LEVELS-1:0][7:0] mask_coefficient;
-+  logic                   frame_waiting;
 +  logic [7:0]             read_coefficient;
 +
    // pixel queues to Haar split
@@ -41,7 +53,7 @@ diff -ruN a/rtl/vqm_dlm.sv b/rtl/vqm_dlm.sv
    always_ff @(posedge clk) begin
      if (reset) begin
        rb_done <= 1'b0;
-@@ -104,9 +115,42 @@
+@@ -104,9 +115,34 @@
      end
    end
  
@@ -65,19 +77,11 @@ diff -ruN a/rtl/vqm_dlm.sv b/rtl/vqm_dlm.sv
 +    end
 +  end
 +
-+  // Mark the next pair as a frame's first
++  // Take the coefficients for the frame with its first pair, which comes with the pixel input's frame start. They
++  // need no reset, since the first pair after a reset loads them before any position uses them. A write in the
++  // same cycle reaches the next frame.
 +  always_ff @(posedge clk) begin
-+    if (reset) begin
-+      frame_waiting <= 1'b1;
-+    end else if (px_valid) begin
-+      frame_waiting <= px_eof;
-+    end
-+  end
-+
-+  // Take the coefficients for the frame at its first pair. They need no reset, since the first pair after a reset
-+  // loads them before any position uses them. A write in the same cycle reaches the next frame.
-+  always_ff @(posedge clk) begin
-+    if (px_valid && frame_waiting) begin
++    if (frame_start) begin
 +      mask_coefficient <= mask_written;
 +    end
 +  end
@@ -85,7 +89,7 @@ diff -ruN a/rtl/vqm_dlm.sv b/rtl/vqm_dlm.sv
    vqm_dlm_issue u_issue (
      .clk          (clk),
      .reset        (reset),
-@@ -271,6 +315,7 @@
+@@ -271,6 +307,7 @@
      .middle_word      (middle_word),
      .upper_impairment (upper_impairment),
      .lower_impairment (lower_impairment),

@@ -13,8 +13,7 @@ module vqm_dlm_eco (
   output logic [7:0]  rb_rdata,
 
   // pixel input
-  input  logic        px_valid,
-  input  logic        px_eof,
+  input  logic        frame_start,
 
   // frozen masking stage, from the QN outputs of its scan flops
   input  logic [1:0]  vertical_level_n,
@@ -37,7 +36,6 @@ module vqm_dlm_eco (
 
   logic [LEVELS-1:0][7:0] mask_written;
   logic [LEVELS-1:0][7:0] mask_coefficient;
-  logic                   frame_waiting;
   logic [7:0]             read_coefficient;
 
   logic [1:0]  vertical_level;
@@ -71,15 +69,7 @@ module vqm_dlm_eco (
 
   // Frame-start load
   always_ff @(posedge clk) begin
-    if (reset) begin
-      frame_waiting <= 1'b1;
-    end else if (px_valid) begin
-      frame_waiting <= px_eof;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (px_valid && frame_waiting) begin
+    if (frame_start) begin
       mask_coefficient <= mask_written;
     end
   end

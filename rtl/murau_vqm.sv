@@ -97,6 +97,7 @@ module murau_vqm
   logic [7:0]              frame_tag;
   logic                    frame_first;
   logic                    eof_taken;
+  logic                    frame_close;
 
   // scheduler to the lane
   logic                    lane_valid;
@@ -232,7 +233,8 @@ module murau_vqm
     .frame_start        (frame_start),
     .frame_tag          (frame_tag),
     .frame_first        (frame_first),
-    .eof_taken          (eof_taken)
+    .eof_taken          (eof_taken),
+    .frame_close        (frame_close)
   );
 
   vqm_pyramid u_pyramid (
@@ -263,6 +265,7 @@ module murau_vqm
     .lane_first_row    (lane_first_row),
     .lane_flush        (lane_flush),
     .stripe_ends_frame (stripe_ends_frame),
+    .frame_close       (frame_close),
     .stripe_done       (stripe_done),
     .settle_vif        (settle_vif)
   );
@@ -411,6 +414,7 @@ module murau_vqm
     .settle_vif      (settle_vif),
     .settle_dlm      (dlm_frame_done),
     .settle_motion   (settle_motion),
+    .frame_close     (frame_close),
     .fusion_idle     (fusion_idle),
     .total_ready     (total_ready),
     .total_moved     (total_moved),

@@ -31,6 +31,8 @@ module vqm_ahb (
   logic        accept;
   logic        pending;
   logic        launch;
+  logic        waiting;
+  logic        answer;
   logic [12:2] address_phase;
   logic        write_phase;
 
@@ -52,7 +54,7 @@ module vqm_ahb (
 
   // Take a transfer in its address phase
   assign accept = hsel && htrans_active && hready;
-  assign pending = !hreadyout && !hresp && !request;
+  assign pending = !hreadyout && !hresp && !waiting;
 
   always_ff @(posedge hclk) begin
     if (accept) begin
@@ -61,9 +63,8 @@ module vqm_ahb (
     end
   end
 
-  // Raise a request only while the synchronized acknowledge is low. After an hresetn pulse the core half may still
-  // hold the acknowledge of a cut transfer, and a request raised under it would be answered with the old access.
-  assign launch = pending && !core_in_reset && !acknowledge_sync;
+  // Raise a request only once the last one has finished its handshake
+  assign launch = pending && hresetn && !core_in_reset && !request && !acknowledge_sync;
 
   // Load the holding registers only as the request rises, so they stay still while the core half may read them
   always_ff @(posedge hclk) begin
@@ -74,12 +75,27 @@ module vqm_ahb (
     end
   end
 
+  // Hold a request until its acknowledge, whatever hresetn does. An hresetn pulse only drops the transfer's claim
+  // on the answer, so the core half always sees the request fall after its access, and a new request always waits
+  // for the old one's acknowledge to fall.
+  always_ff @(posedge hclk) begin
+    if (core_in_reset) begin
+      request <= 1'b0;
+    end else if (request && acknowledge_sync) begin
+      request <= 1'b0;
+    end else if (launch) begin
+      request <= 1'b1;
+    end
+  end
+
+  assign answer = waiting && request && acknowledge_sync;
+
   // Wait for the core half, or end with ERROR when the core domain is in reset or refuses the access
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       hreadyout <= 1'b1;
       hresp <= 1'b0;
-      request <= 1'b0;
+      waiting <= 1'b0;
     end else if (hreadyout) begin
       hresp <= 1'b0;
       if (accept) begin
@@ -89,18 +105,18 @@ module vqm_ahb (
       hreadyout <= 1'b1;
     end else if (core_in_reset) begin
       hresp <= 1'b1;
-      request <= 1'b0;
-    end else if (request && acknowledge_sync) begin
-      request <= 1'b0;
+      waiting <= 1'b0;
+    end else if (answer) begin
+      waiting <= 1'b0;
       hresp <= response_error;
       hreadyout <= !response_error;
     end else if (launch) begin
-      request <= 1'b1;
+      waiting <= 1'b1;
     end
   end
 
   always_ff @(posedge hclk) begin
-    if (request && acknowledge_sync) begin
+    if (answer) begin
       hrdata <= response_data;
     end
   end

@@ -47,7 +47,8 @@ module vqm_pix_in (
   output logic        frame_start,
   output logic [7:0]  frame_tag,
   output logic        frame_first,
-  output logic        eof_taken
+  output logic        eof_taken,
+  output logic        frame_close
 );
 
   localparam logic [1:0] SEEK = 2'd0;
@@ -75,6 +76,7 @@ module vqm_pix_in (
   logic [1:0]  state;
   logic [7:0]  column;
   logic [1:0]  row;
+  logic [3:0]  rows_done;
   logic [7:0]  last_column;
   logic [7:0]  blur_last_column;
   logic [1:0]  flush_row;
@@ -166,27 +168,53 @@ module vqm_pix_in (
   logic take_pair;
   logic take_flush;
   logic discard;
+  logic drop;
+  logic pad;
+  logic row_full;
+  logic short_stripe;
+  logic row_end;
   logic stripe_end;
   logic flush_end;
   logic starts_frame;
+  logic stripe_start;
+  logic close;
+  logic [7:0] width_end;
+  logic [7:0] width_limit;
 
   assign pair_blur = row == 2'd2 && column >= 8'd18 && column <= blur_last_column;
   assign flush_blur = flush_row != 2'd2 && flush_column >= 8'd18 && flush_column <= blur_last_column;
   assign blur_room = blur_credits != 6'd0 && (frame_first || prev_unpromised != 6'd0);
   assign eof_pair = head_last && head_eos && head_eof;
 
+  // Hold every row to the first row's width. The first row is padded to a multiple of 16 of at least 64 and cut at
+  // 256. A shorter row repeats its last pair, and a longer one loses the pairs before its last beyond the width, so
+  // that the lane, which ends each row at its own length, returns exactly the credits taken here. A stripe of fewer
+  // than 16 rows repeats its last pair for whole rows up to 16, since the coarse scales need rows to end a stripe.
+  assign width_end = row != 2'd0 ? last_column : column < 8'd63 ? 8'd63 : column | 8'd15;
+  assign width_limit = row != 2'd0 ? last_column : 8'd255;
+  assign row_full = column == width_end;
+  assign short_stripe = rows_done != 4'd15;
+  assign pad = head_last && (!row_full || (head_eos && short_stripe));
+  assign stripe_start = row == 2'd0 && column == 8'd0;
+
   // Leave the lane slot to a coarse beat whenever the scheduler claims it
   always_comb begin
     take_pair = 1'b0;
     take_flush = 1'b0;
     discard = 1'b0;
+    drop = 1'b0;
+    close = 1'b0;
     case (state)
       SEEK: begin
         take_pair = head_valid && head_sof && totals_free && !coarse_slot;
         discard = head_valid && !head_sof;
       end
       STRIPE: begin
-        take_pair = head_valid && (!pair_blur || blur_room) && !(eof_pair && hold_eof) && !coarse_slot;
+        // A stripe that starts with sof starts a new frame, so close the open one as if its last stripe had eof
+        close = head_valid && head_sof && stripe_start && !hold_eof;
+        drop = head_valid && !head_last && column == width_limit && !close;
+        take_pair = head_valid && (!pair_blur || blur_room) && !(eof_pair && hold_eof) && !coarse_slot && !drop
+                    && !(head_sof && stripe_start);
       end
       FLUSH: begin
         take_flush = (!flush_blur || blur_room) && !coarse_slot;
@@ -196,8 +224,9 @@ module vqm_pix_in (
     endcase
   end
 
-  assign skid_pop = take_pair || discard;
-  assign stripe_end = take_pair && head_last && head_eos;
+  assign skid_pop = (take_pair && !pad) || discard || drop;
+  assign row_end = take_pair && head_last && row_full;
+  assign stripe_end = row_end && head_eos && !short_stripe;
   assign flush_end = take_flush && flush_row == 2'd2 && flush_column[0];
   assign starts_frame = take_pair && state == SEEK;
 
@@ -218,6 +247,7 @@ module vqm_pix_in (
       state <= SEEK;
       column <= '0;
       row <= '0;
+      rows_done <= '0;
       flush_row <= '0;
       flush_column <= '0;
       dlm_done <= 1'b0;
@@ -226,11 +256,17 @@ module vqm_pix_in (
     end else begin
       case (state)
         SEEK, STRIPE: begin
+          if (close) begin
+            state <= SEEK;
+          end
           if (take_pair) begin
             state <= stripe_end ? FLUSH : STRIPE;
-            column <= head_last ? 8'd0 : column + 8'd1;
-            if (head_last && row != 2'd2) begin
+            column <= row_end ? 8'd0 : column + 8'd1;
+            if (row_end && row != 2'd2) begin
               row <= row + 2'd1;
+            end
+            if (row_end && short_stripe) begin
+              rows_done <= rows_done + 4'd1;
             end
           end
           if (stripe_end) begin
@@ -257,6 +293,7 @@ module vqm_pix_in (
             state <= stripe_ends_frame ? SEEK : STRIPE;
             column <= '0;
             row <= '0;
+            rows_done <= '0;
             flush_row <= '0;
             flush_column <= '0;
             stripe_ends_frame <= 1'b0;
@@ -274,7 +311,7 @@ module vqm_pix_in (
 
   // Measure the stripe on its first row
   always_ff @(posedge clk) begin
-    if (take_pair && head_last && row == 2'd0) begin
+    if (row_end && row == 2'd0) begin
       last_column <= column;
       blur_last_column <= column - 8'd14;
     end
@@ -310,11 +347,13 @@ module vqm_pix_in (
       interior_taken <= 1'b0;
       frame_start <= 1'b0;
       eof_taken <= 1'b0;
+      frame_close <= 1'b0;
     end else begin
       px_valid <= take_pair;
       interior_taken <= take_pair && !frame_first && column >= 8'd32;
       frame_start <= starts_frame;
-      eof_taken <= stripe_end && head_eof;
+      eof_taken <= (stripe_end && head_eof) || close;
+      frame_close <= close;
     end
   end
 
@@ -323,9 +362,9 @@ module vqm_pix_in (
     px_y <= head_y;
     px_col <= column;
     px_first_row <= row == 2'd0;
-    px_last_col <= head_last;
-    px_eos <= head_last && head_eos;
-    px_eof <= head_last && head_eos && head_eof;
+    px_last_col <= head_last && row_full;
+    px_eos <= head_last && row_full && head_eos && !short_stripe;
+    px_eof <= head_last && row_full && head_eos && !short_stripe && head_eof;
   end
 
   // Open a frame on its sof pair

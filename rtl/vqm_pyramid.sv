@@ -36,14 +36,19 @@ module vqm_pyramid (
 
   // stripe end and settling
   input  logic        stripe_ends_frame,
+  input  logic        frame_close,
   output logic        stripe_done,
   output logic [3:0]  settle_vif
 );
 
   import vqm_pkg::*;
 
-  // Settle a scale a few cycles after its last term has left the lane
-  localparam logic [4:0] SETTLE_DELAY = 5'(LANE_VIF_LATENCY - LANE_MU_LATENCY + 2);
+  // Settle a scale in the cycle after its last fidelity term reaches the totals unit. The last row's right apron
+  // (16 >> s windows) and the two beats that finish the row carry no term, so that term comes from a window mean
+  // that left the lane that many beats ahead of the scale's last one.
+  function automatic logic [4:0] settle_delay(int scale);
+    return 5'(LANE_VIF_LATENCY - LANE_MU_LATENCY - ((16 >> scale) + 2));
+  endfunction
 
   logic        pyramid_clk;
   logic        pyramid_active;
@@ -74,7 +79,7 @@ module vqm_pyramid (
   // Run the clock while anything is in flight
   vqm_clock_gate u_gate (
     .clk         (clk),
-    .enable      (mu_valid || pyramid_active || rst),
+    .enable      (mu_valid || pyramid_active || frame_close || rst),
     .test_enable (scan_en),
     .gated_clk   (pyramid_clk)
   );
@@ -190,7 +195,8 @@ module vqm_pyramid (
     end
   end
 
-  // Report the stripe's end and settle each scale of a frame's last stripe
+  // Report the stripe's end and settle each scale of a frame's last stripe. A frame closed after its last stripe
+  // has ended settles every scale as late as that stripe's last window would have.
   always_ff @(posedge pyramid_clk) begin
     if (rst) begin
       stripe_done <= 1'b0;
@@ -203,9 +209,9 @@ module vqm_pyramid (
       stripe_done <= last_window[3];
       for (int s = 0; s < 4; s++) begin
         settle_vif[s] <= settle_pending[s] && settle_count[s] == 5'd0;
-        if (last_window[s] && stripe_ends_frame) begin
+        if ((last_window[s] && stripe_ends_frame) || frame_close) begin
           settle_pending[s] <= 1'b1;
-          settle_count[s] <= SETTLE_DELAY;
+          settle_count[s] <= settle_delay(s);
         end else if (settle_pending[s]) begin
           settle_count[s] <= settle_count[s] - 5'd1;
           if (settle_count[s] == 5'd0) begin

@@ -49,7 +49,7 @@ module vqm_regbus
 
   // Act on a request only after seeing it low since reset or since the last access. A request that is high when the
   // core reset ends belongs to a transfer that the AHB half ends with ERROR, and its address and data may change at
-  // any time. The same flag drops the acknowledge of an access whose request an hresetn pulse took away.
+  // any time.
   assign take = request_sync && armed && !busy && !acknowledge;
 
   always_ff @(posedge clk) begin

@@ -28,6 +28,7 @@ module vqm_totals
   input  logic [3:0]            settle_vif,
   input  logic                  settle_dlm,
   input  logic                  settle_motion,
+  input  logic                  frame_close,
 
   // fusion side
   input  logic                  fusion_idle,
@@ -105,7 +106,7 @@ module vqm_totals
       fidelity_valid <= vif_valid;
       dlm_term_valid <= dlm_valid;
       motion_term_valid <= motion_valid;
-      settle <= {settle_motion, settle_dlm, settle_vif};
+      settle <= {settle_motion || frame_close, settle_dlm || frame_close, settle_vif};
       settle_late <= settle;
       start <= frame_start;
     end

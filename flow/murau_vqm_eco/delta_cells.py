@@ -5,7 +5,7 @@ import re
 import sys
 
 # Registers of the detail-loss unit itself; all others belong to its masking stage
-UNIT_REGISTERS = {"mask_written", "mask_coefficient", "frame_waiting", "read_coefficient"}
+UNIT_REGISTERS = {"mask_written", "mask_coefficient", "read_coefficient"}
 
 # Flops that yosys named after the output port that they drive
 PORT_REGISTERS = {"rb_rdata": "read_coefficient"}

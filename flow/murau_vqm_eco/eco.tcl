@@ -176,8 +176,7 @@ set port_nets [dict create \
   reset [find_net dlm_reset] \
   rb_valid [find_net {rb_select[2]}] \
   rb_write [find_net rb_write] \
-  px_valid [find_net px_valid] \
-  px_eof [find_net px_eof] \
+  frame_start [find_net frame_start] \
   mask_valid_n [register_output u_dlm/u_mask/mask_valid] \
   mask_marker_n [register_output u_dlm/u_mask/mask_marker]]
 foreach bit {2 3 4} {
@@ -359,7 +358,7 @@ foreach inst $created {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {^u_dlm/(mask_written|read_coefficient)\[} $name]} {
     dict set positions [$inst getName] [dict get $anchors regbus]
-  } elseif {[regexp {^u_dlm/(mask_coefficient\[|frame_waiting\$)} $name]} {
+  } elseif {[regexp {^u_dlm/mask_coefficient\[} $name]} {
     dict set positions [$inst getName] [dict get $anchors rows]
   }
 }
