@@ -20,7 +20,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    // interface limits
    localparam real RST_N_MIN_NS = 8.0;
    localparam real CORE_RESET_SEEN_NS = 6.0;
-@@ -181,6 +187,7 @@
+@@ -190,6 +196,7 @@
    logic [127:0] model [0:MAX_VECTORS-1];
    logic [47:0] config_writes [0:MAX_CONFIG-1];
    logic [39:0] frame_words [0:MAX_FRAMES*FRAME_WORDS-1];
@@ -28,31 +28,40 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
  
    // case structure
    int pair_count;
-@@ -192,6 +199,7 @@
+@@ -201,6 +208,7 @@
    int stripe_count;
    int width_max;
    int case_num_vectors;
 +  bit case_has_masks;
-   bit pair_interior [0:MAX_PAIRS-1];
-   bit pair_produces [0:MAX_PAIRS-1];
-   int row_coarse_beats [0:MAX_PAIRS-1];
-@@ -374,6 +382,7 @@
+   int pair_interior [0:MAX_PAIRS-1];
+   int pair_produces [0:MAX_PAIRS-1];
+   int pair_width [0:MAX_PAIRS-1];
+@@ -229,6 +237,8 @@
+   int source_blur_start [0:MAX_FRAMES];
+   int source_prev_start [0:MAX_FRAMES];
+   bit source_first [0:MAX_FRAMES-1];
++  logic [31:0] source_masks [0:MAX_FRAMES-1];
++  logic [31:0] broken_mask;
+   int source_frame_count;
+   int broken_row_length [0:GEOMETRY_ROWS-1];
+ 
+@@ -411,6 +421,7 @@
    bit window_requested;
    realtime window_request_time;
    logic [127:0] model_mirror [0:MAX_VECTORS-1];
 +  logic [7:0] mask_mirror [0:MASK_LEVELS-1];
+   logic [31:0] scale_mirror [0:5];
+   logic [31:0] offset_mirror [0:5];
  
-   // Report a failed check and keep going, so one run shows every mismatch
-   function automatic void report_error(string message);
-@@ -446,6 +455,7 @@
-     int prev_total;
-     int row;
-     int coarse_total;
+@@ -485,6 +496,7 @@
+   // Read the case files and derive frame, stripe and sample tables
+   task automatic load_case();
+     string folder;
 +    int file;
-     logic [15:0] user;
      folder = {"tests/cases/", case_name, "/"};
      for (int i = 0; i < 8; i++) header[i] = 32'hFFFF_FFFF;
-@@ -474,6 +484,16 @@
+     $readmemh({folder, "header.hex"}, header);
+@@ -512,6 +524,16 @@
      if (config_count > 0) $readmemh({folder, "config.hex"}, config_writes);
      $readmemh({folder, "frames.hex"}, frame_words);
  
@@ -66,19 +75,44 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
 +      case_has_masks = 1;
 +    end
 +
-     // find stripes, frames and interior pairs
-     frame = -1;
-     width = 0;
-@@ -747,6 +767,8 @@
+     // every frame of a case file follows the geometry rules
+     for (int f = 0; f < MAX_FRAMES; f++) frame_undefined[f] = 0;
+     derive_case(1);
+@@ -670,6 +692,7 @@
+       source_prev_start[f] = frame_prev_start[f];
+     end
+     for (int f = 0; f < frame_count; f++) source_first[f] = frame_first[f];
++    for (int f = 0; f < frame_count; f++) source_masks[f] = mask_words[f];
+   endfunction
+ 
+   function automatic void compose_start();
+@@ -700,6 +723,7 @@
+     for (int w = 0; w < FRAME_WORDS; w++)
+       frame_words[frame_count * FRAME_WORDS + w] = source_words[frame * FRAME_WORDS + w];
+     if (tag >= 0) frame_words[frame_count * FRAME_WORDS][39:32] = 8'(tag);
++    mask_words[frame_count] = source_masks[frame];
+     frame_count++;
+   endfunction
+ 
+@@ -733,6 +757,7 @@
+     end
+     for (int w = 0; w < FRAME_WORDS; w++) frame_words[frame_count * FRAME_WORDS + w] = 0;
+     frame_words[frame_count * FRAME_WORDS][39:32] = 8'(tag);
++    mask_words[frame_count] = broken_mask;
+     frame_undefined[frame_count] = 1;
+     frame_count++;
+   endfunction
+@@ -945,6 +970,9 @@
      for (int v = 0; v < MAX_VECTORS; v++) begin
        model_mirror[v] = 0;
      end
 +    for (int k = 0; k < MASK_LEVELS; k++) mask_mirror[k] = MASK_RESET;
 +    case_has_masks = 0;
- 
-     // idle ports
-     clk = 0;
-@@ -1853,6 +1875,27 @@
++    broken_mask = {MASK_LEVELS{MASK_RESET}};
+     for (int i = 0; i < 6; i++) begin
+       scale_mirror[i] = 0;
+       offset_mirror[i] = 0;
+@@ -2165,6 +2193,27 @@
      end
    endtask
  
@@ -106,7 +140,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    // Run shared procedures in one service process. Verilator inlines every task call into its caller, and with the
    // procedures inlined at each call the bench takes minutes to build.
    localparam int SERVICE_WINDOW_OPEN = 1;
-@@ -1863,6 +1906,8 @@
+@@ -2175,6 +2224,8 @@
    localparam int SERVICE_RUN_FRAMES = 6;
    localparam int SERVICE_CHECK_AFTER_SCORE = 7;
    localparam int SERVICE_FINISH_STREAMS = 8;
@@ -115,7 +149,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
  
    task automatic call_service(int operation, int number = 0, bit flag = 0, logic [127:0] vector = 0, string text = "");
      service_operation = operation;
-@@ -1889,6 +1934,8 @@
+@@ -2201,6 +2252,8 @@
        else if (service_operation == SERVICE_RUN_FRAMES) run_frames_steps(service_number, service_flag);
        else if (service_operation == SERVICE_CHECK_AFTER_SCORE) check_after_score_steps(service_number);
        else if (service_operation == SERVICE_FINISH_STREAMS) finish_streams_steps();
@@ -124,7 +158,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
        service_done = 1;
      end
    end
-@@ -1925,6 +1972,14 @@
+@@ -2237,6 +2290,14 @@
      call_service(SERVICE_FINISH_STREAMS);
    endtask
  
@@ -136,10 +170,10 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
 +    call_service(SERVICE_CHECK_MASKS, 0, 0, 0, what);
 +  endtask
 +
-   // Tests
- 
-   task automatic test_workload();
-@@ -2489,17 +2544,20 @@
+   // Run the long procedures of the tests in a process of their own too, so that each is built once
+   localparam int PROCEDURE_HRESETN_SWEEPS = 1;
+   localparam int PROCEDURE_GEOMETRY_PASS = 2;
+@@ -2897,17 +2958,20 @@
        address[count] = ADDR_OFFSET + 13'(4 * i);
        reset_value[count++] = 0;
      end
@@ -162,7 +196,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      address[count++] = 13'h0FC;
      address[count++] = 13'h160;
      address[count++] = 13'h3A4;
-@@ -2507,12 +2565,21 @@
+@@ -2915,12 +2979,21 @@
      address[count++] = 13'hFFC;
    endfunction
  
@@ -184,7 +218,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    // Reset values, access rules and read-back of every register
    task automatic check_register_map();
      logic [12:0] address [0:63];
-@@ -2542,7 +2609,7 @@
+@@ -2950,7 +3023,7 @@
        ahb_access(1, ADDR_WINDOW, 32'h1, unused, outcome, i == 0 ? 2'b10 : 2'(i - 1), 3'b010, i != 0);
      reg_check(ADDR_WINDOW, 0, "WINDOW after cycles that were no transfer");
  
@@ -193,7 +227,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      for (int i = 1; i < count; i++)
        reg_write(address[i], address[i] == ADDR_WINDOW ? 32'hFFFF_FFFE : 32'hFFFF_FFFF,
                  window_register(address[i]) ? AHB_ERROR : AHB_OKAY);
-@@ -2553,7 +2620,19 @@
+@@ -2961,7 +3034,19 @@
        reg_read(ADDR_MODEL + 13'(i * 'h554), value, AHB_ERROR);
      end
      for (int i = 0; i < count; i++)
@@ -214,7 +248,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      for (int i = 0; i < 24; i += 7) reg_check(ADDR_TOTAL + 13'(4 * i), 0, "TOTAL after a write");
      reg_write(ADDR_WINDOW, 32'hFFFF_FFFE);
      reg_check(ADDR_WINDOW, 0, "WINDOW after a write of its unused bits");
-@@ -2567,16 +2646,17 @@
+@@ -2975,16 +3060,17 @@
      reg_check(ADDR_BIAS, 32'hA5A5_5A5A, "BIAS written with a byte size at a byte address");
      for (int round = 0; round < 2; round++) begin
        for (int i = 0; i < named; i++) begin
@@ -235,7 +269,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      end
  
      // a read returns the stored vector, never the staging register
-@@ -2590,11 +2670,14 @@
+@@ -2998,11 +3084,14 @@
      model_mirror[252] = 128'h5A5A_0003_5A5A_0002_5A5A_0001_5A5A_0000;
      for (int v = 251; v < 256; v++) if (v != 254) check_vector(v, model_mirror[v], "after a commit");
  
@@ -251,8 +285,8 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    endtask
  
    // The model window against a frame in flight, and a frame held at its eof pair
-@@ -2763,9 +2846,242 @@
-     report_pace();
+@@ -3334,9 +3423,261 @@
+     geometry_passes();
    endtask
  
 +  // A masking test needs the coefficients of each frame
@@ -365,23 +399,42 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
 +    // writes that end before each frame's sof pair is offered
 +    phase = "coefficients before sof";
 +    progress("each frame's coefficients are written while its sof pair is held back");
-+    for (int f = 0; f < frame_count; f++) begin
-+      pix_stop = frame_pair_start[f];
-+      while (pix_next < pix_stop) @(posedge clk);
-+      write_masks(f);
-+      pix_stop = frame_pair_start[f + 1];
-+      if (f > 0) begin
-+        wait_for_score(f - 1);
-+        check_after_score(f - 1);
++    keep_source();
++    for (int pass = 0; pass < 2; pass++) begin
++      for (int f = 0; f < frame_count; f++) begin
++        pix_stop = frame_pair_start[f];
++        while (pix_next < pix_stop) @(posedge clk);
++        write_masks(f);
++        pix_stop = frame_pair_start[f + 1];
++        if (f > 0) begin
++          wait_for_score(f - 1);
++          check_after_score(f - 1);
++        end
++      end
++      wait_for_score(frame_count - 1);
++      check_after_score(frame_count - 1);
++      finish_streams();
++
++      // A frame without eof, with the last frame's coefficients, then the case again. Its pair with sof starts
++      // the case's first frame, which must load the coefficients written for it.
++      if (pass == 0) begin
++        rewind_case();
++        phase = "coefficients after a frame without eof";
++        compose_start();
++        void'(broken_variant(5));
++        broken_mask = source_masks[source_frame_count - 1];
++        compose_broken_frame(1, 0);
++        for (int f = 0; f < source_frame_count; f++) compose_case_frame(f, -1);
++        compose_finish();
++        pace_strict = 0;
++        progress("a frame without eof, then each frame's coefficients written while its sof pair is held back");
 +      end
 +    end
-+    wait_for_score(frame_count - 1);
-+    check_after_score(frame_count - 1);
-+    finish_streams();
 +
 +    // writes during the frame before, once its first pairs are inside
-+    rewind_case();
 +    phase = "coefficients in mid-traffic";
++    rewind_case();
++    load_case();
 +    write_masks(0);
 +    stream_with_mask_writes(0, 0);
 +    finish_streams();
@@ -494,10 +547,10 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      return "small";
    endfunction
  
-@@ -2800,6 +3116,9 @@
-     else if (test_name == "regs") test_regs();
+@@ -3371,6 +3712,9 @@
      else if (test_name == "pause") test_pause();
      else if (test_name == "edge") test_edge();
+     else if (test_name == "geometry") test_geometry();
 +    else if (test_name == "mask_levels") test_mask_levels();
 +    else if (test_name == "mask_reset_ahb") test_mask_reset_ahb();
 +    else if (test_name == "mask_reset_core") test_mask_reset_core();

@@ -41,6 +41,8 @@ module murau_vqm_tb;
   localparam int PREV_FIFO_DEPTH = 32;
   localparam int INPUT_SKID_MAX = 16;
   localparam int INPUT_HELD_MAX = 5;
+  localparam int STRIPE_WIDTH_MAX = 256;
+  localparam real SLOW_PERIOD_NS = 2.5;
 
   // blurred-luma back-pressure pattern
   localparam int TOGGLE_CYCLES = 4000;
@@ -58,6 +60,13 @@ module murau_vqm_tb;
   localparam int SPARSE_GAP = 30;
   localparam int SPARSE_PAUSE = 150;
   localparam int SPARSE_PAUSE_EVERY = 4;
+
+  // frames that break the geometry rules
+  localparam int GEOMETRY_ROWS = 64;
+  localparam int STOP_CYCLES = 20000;
+  localparam int PRESSURE_LOW_CYCLES = 3000;
+  localparam int PRESSURE_PERIOD_CYCLES = 5000;
+  localparam int BLUR_UNDEFINED_BIT = 17;
 
   // bench timing
   localparam real DRIVE_NS = 0.1;
@@ -192,20 +201,36 @@ module murau_vqm_tb;
   int stripe_count;
   int width_max;
   int case_num_vectors;
-  bit pair_interior [0:MAX_PAIRS-1];
-  bit pair_produces [0:MAX_PAIRS-1];
+  int pair_interior [0:MAX_PAIRS-1];
+  int pair_produces [0:MAX_PAIRS-1];
+  int pair_width [0:MAX_PAIRS-1];
+  int pair_row [0:MAX_PAIRS-1];
+  int pair_position [0:MAX_PAIRS-1];
   int row_coarse_beats [0:MAX_PAIRS-1];
   int row_coarse_total [0:MAX_PAIRS-1];
   bit pair_sparse [0:MAX_PAIRS-1];
   int frame_pair_start [0:MAX_FRAMES];
   int frame_eof_pair [0:MAX_FRAMES-1];
   bit frame_first [0:MAX_FRAMES-1];
+  bit frame_undefined [0:MAX_FRAMES-1];
   logic [7:0] frame_tag [0:MAX_FRAMES-1];
   int frame_interior [0:MAX_FRAMES-1];
   int frame_blur_start [0:MAX_FRAMES];
   int frame_prev_start [0:MAX_FRAMES];
   bit score_override_valid [0:MAX_FRAMES-1];
   logic [31:0] score_override [0:MAX_FRAMES-1];
+
+  // case that composed streams take their frames from
+  logic [51:0] source_pairs [0:MAX_PAIRS-1];
+  logic [15:0] source_prev [0:MAX_PREV-1];
+  logic [19:0] source_blur [0:MAX_BLUR-1];
+  logic [39:0] source_words [0:MAX_FRAMES*FRAME_WORDS-1];
+  int source_pair_start [0:MAX_FRAMES];
+  int source_blur_start [0:MAX_FRAMES];
+  int source_prev_start [0:MAX_FRAMES];
+  bit source_first [0:MAX_FRAMES-1];
+  int source_frame_count;
+  int broken_row_length [0:GEOMETRY_ROWS-1];
 
   // pseudo-random source
   logic [31:0] random_state;
@@ -245,6 +270,11 @@ module murau_vqm_tb;
   int flush_blur_owed;
   int flush_prev_owed;
   int blur_received;
+  int blur_mismatch_frame;
+  int blur_mismatches;
+  int credit_frame;
+  int credit_breaks;
+  int credit_worst;
   int blur_owed_max;
   int prev_ahead_max;
   int pairs_taken;
@@ -370,10 +400,26 @@ module murau_vqm_tb;
   logic [127:0] service_vector;
   string service_text;
 
+  // procedure process
+  bit procedure_go;
+  bit procedure_done;
+  int procedure_operation;
+  int procedure_number;
+  string procedure_text;
+
   // model window and register mirrors
   bit window_requested;
   realtime window_request_time;
   logic [127:0] model_mirror [0:MAX_VECTORS-1];
+  logic [31:0] scale_mirror [0:5];
+  logic [31:0] offset_mirror [0:5];
+
+  // clock period changes, progress and back-pressure of the composed streams
+  real period_request;
+  real hclk_stretch_ns;
+  real rated_period_ns;
+  int last_progress_cycle;
+  bit pressure_on;
 
   // Report a failed check and keep going, so one run shows every mismatch
   function automatic void report_error(string message);
@@ -439,14 +485,6 @@ module murau_vqm_tb;
   // Read the case files and derive frame, stripe and sample tables
   task automatic load_case();
     string folder;
-    int width;
-    int column;
-    int frame;
-    int blur_total;
-    int prev_total;
-    int row;
-    int coarse_total;
-    logic [15:0] user;
     folder = {"tests/cases/", case_name, "/"};
     for (int i = 0; i < 8; i++) header[i] = 32'hFFFF_FFFF;
     $readmemh({folder, "header.hex"}, header);
@@ -474,10 +512,49 @@ module murau_vqm_tb;
     if (config_count > 0) $readmemh({folder, "config.hex"}, config_writes);
     $readmemh({folder, "frames.hex"}, frame_words);
 
+    // every frame of a case file follows the geometry rules
+    for (int f = 0; f < MAX_FRAMES; f++) frame_undefined[f] = 0;
+    derive_case(1);
+
+    // note the vector count that the configuration sets
+    case_num_vectors = vector_count;
+    for (int i = 0; i < config_count; i++)
+      if (config_writes[i][47:32] == 16'(ADDR_NUM_VECTORS)) case_num_vectors = int'(config_writes[i][8:0]);
+    for (int f = 0; f < MAX_FRAMES; f++) score_override_valid[f] = 0;
+    progress($sformatf("case %s: %0d pairs, %0d frames, %0d stripes, %0d blur and %0d previous samples, %0d vectors",
+                       case_name, pair_count, frame_count, stripe_count, blur_count, prev_count, vector_count));
+  endtask
+
+  // Count the columns from low to high that fall in first to last
+  function automatic int columns_within(int low, int high, int first, int last);
+    int from;
+    int to;
+    from = low > first ? low : first;
+    to = high < last ? high : last;
+    return to >= from ? to - from + 1 : 0;
+  endfunction
+
+  // Derive the frame, stripe and sample tables from the pairs. A stripe is as wide as its first row, cut to 256
+  // pairs. A shorter row is padded with its last pair up to that width, and a longer row loses its pairs beyond it
+  // but keeps its last one as the stripe's last column, so each pair covers the columns low to high.
+  function automatic void derive_case(bit check_header);
+    int width;
+    int length;
+    int position;
+    int low;
+    int high;
+    int frame;
+    int blur_total;
+    int prev_total;
+    int row;
+    int coarse_total;
+    logic [15:0] user;
+
     // find stripes, frames and interior pairs
     frame = -1;
     width = 0;
-    column = 0;
+    length = 0;
+    position = 0;
     row = 0;
     coarse_total = 0;
     stripe_count = 0;
@@ -486,22 +563,24 @@ module murau_vqm_tb;
       user = pairs[i][47:32];
       if (user[8]) begin
         stripe_count++;
-        column = 0;
-        width = 0;
+        position = 0;
         row = 0;
         coarse_total = 0;
+        width = pair_count - i;
         for (int j = i; j < pair_count; j++) begin
           if (pairs[j][48]) begin
             width = j - i + 1;
             break;
           end
         end
+        if (width > STRIPE_WIDTH_MAX) width = STRIPE_WIDTH_MAX;
         if (width > width_max) width_max = width;
         if (user[9]) begin
           frame++;
           if (frame >= MAX_FRAMES) begin
-            report_error("case has more frames than its header says");
+            report_error("case has more frames than the bench holds");
             finish_run();
+            return;
           end
           frame_pair_start[frame] = i;
           frame_first[frame] = user[10];
@@ -513,11 +592,38 @@ module murau_vqm_tb;
       if (frame < 0) begin
         report_error($sformatf("pair %0d comes before the first pair with sof", i));
         finish_run();
+        return;
       end
-      pair_interior[i] = column >= 16 && column < width - 16;
-      pair_produces[i] = row >= 2 && column >= 18 && column < width - 14;
+
+      // measure the row at its first pair
+      if (position == 0) begin
+        length = pair_count - i;
+        for (int j = i; j < pair_count; j++) begin
+          if (pairs[j][48]) begin
+            length = j - i + 1;
+            break;
+          end
+        end
+      end
+
+      // columns that the pair covers
+      if (pairs[i][48]) begin
+        low = length <= width ? position : width - 1;
+        high = width - 1;
+      end else if (position < width - 1) begin
+        low = position;
+        high = position;
+      end else begin
+        low = 1;
+        high = 0;
+      end
+      pair_interior[i] = columns_within(low, high, 16, width - 17);
+      pair_produces[i] = row >= 2 ? columns_within(low, high, 18, width - 15) : 0;
+      pair_width[i] = width;
+      pair_row[i] = row;
+      pair_position[i] = position;
       pair_sparse[i] = pix_sparse && row == SPARSE_ROW;
-      if (pair_interior[i]) frame_interior[frame]++;
+      frame_interior[frame] += pair_interior[i];
       if (user[12]) frame_eof_pair[frame] = i;
       row_coarse_beats[i] = 0;
       row_coarse_total[i] = coarse_total;
@@ -527,7 +633,7 @@ module murau_vqm_tb;
         row_coarse_total[i] = coarse_total;
         row++;
       end
-      column = pairs[i][48] ? 0 : column + 1;
+      position = pairs[i][48] ? 0 : position + 1;
     end
     frame_pair_start[frame + 1] = pair_count;
 
@@ -539,22 +645,104 @@ module murau_vqm_tb;
       frame_prev_start[f] = prev_total;
       blur_total += frame_interior[f];
       if (!frame_first[f]) prev_total += frame_interior[f];
-      if (frame_eof_pair[f] < 0) report_error($sformatf("frame %0d of the case has no eof pair", f));
+      if (frame_eof_pair[f] < 0 && !frame_undefined[f])
+        report_error($sformatf("frame %0d of the case has no eof pair", f));
     end
     frame_blur_start[frame + 1] = blur_total;
     frame_prev_start[frame + 1] = prev_total;
-    if (frame + 1 != frame_count || blur_total != blur_count || prev_total != prev_count || stripe_count != header[6])
+    if (frame + 1 != frame_count || blur_total != blur_count || prev_total != prev_count
+        || (check_header && stripe_count != header[6]))
       report_error($sformatf("case structure mismatch: frames %0d/%0d, blur %0d/%0d, prev %0d/%0d, stripes %0d/%0d",
-                             frame + 1, frame_count, blur_total, blur_count, prev_total, prev_count, stripe_count, header[6]));
+                             frame + 1, frame_count, blur_total, blur_count, prev_total, prev_count, stripe_count,
+                             header[6]));
+  endfunction
 
-    // note the vector count that the configuration sets
-    case_num_vectors = vector_count;
-    for (int i = 0; i < config_count; i++)
-      if (config_writes[i][47:32] == 16'(ADDR_NUM_VECTORS)) case_num_vectors = int'(config_writes[i][8:0]);
+  // Keep the loaded case, so that a composed stream can take its frames
+  function automatic void keep_source();
+    source_frame_count = frame_count;
+    for (int i = 0; i < pair_count; i++) source_pairs[i] = pairs[i];
+    for (int i = 0; i < prev_count; i++) source_prev[i] = prev_samples[i];
+    for (int i = 0; i < blur_count; i++) source_blur[i] = blur_samples[i];
+    for (int i = 0; i < frame_count * FRAME_WORDS; i++) source_words[i] = frame_words[i];
+    for (int f = 0; f <= frame_count; f++) begin
+      source_pair_start[f] = frame_pair_start[f];
+      source_blur_start[f] = frame_blur_start[f];
+      source_prev_start[f] = frame_prev_start[f];
+    end
+    for (int f = 0; f < frame_count; f++) source_first[f] = frame_first[f];
+  endfunction
+
+  function automatic void compose_start();
+    pair_count = 0;
+    frame_count = 0;
+    prev_count = 0;
+    blur_count = 0;
+    for (int f = 0; f < MAX_FRAMES; f++) frame_undefined[f] = 0;
+  endfunction
+
+  // Append a frame of the kept case, with another tag unless tag is negative
+  function automatic void compose_case_frame(int frame, int tag);
+    int start;
+    start = pair_count;
+    if (frame_count >= MAX_FRAMES || start + source_pair_start[frame + 1] - source_pair_start[frame] > MAX_PAIRS) begin
+      report_error("composed stream is larger than the bench holds");
+      finish_run();
+      return;
+    end
+    for (int i = source_pair_start[frame]; i < source_pair_start[frame + 1]; i++)
+      pairs[pair_count++] = source_pairs[i];
+    if (tag >= 0) pairs[start][39:32] = 8'(tag);
+    for (int i = source_blur_start[frame]; i < source_blur_start[frame + 1]; i++)
+      blur_samples[blur_count++] = source_blur[i];
+    if (!source_first[frame])
+      for (int i = source_prev_start[frame]; i < source_prev_start[frame + 1]; i++)
+        prev_samples[prev_count++] = source_prev[i];
+    for (int w = 0; w < FRAME_WORDS; w++)
+      frame_words[frame_count * FRAME_WORDS + w] = source_words[frame * FRAME_WORDS + w];
+    if (tag >= 0) frame_words[frame_count * FRAME_WORDS][39:32] = 8'(tag);
+    frame_count++;
+  endfunction
+
+  // Append a first frame of one stripe whose rows have the lengths in broken_row_length, with random samples. Its
+  // score, totals and blurred-luma values are undefined, but its samples are as many as its first row sets.
+  function automatic void compose_broken_frame(int tag, bit eof);
+    int width;
+    int length;
+    logic [15:0] user;
+    logic [9:0] x;
+    logic [9:0] y;
+    width = broken_row_length[0] < STRIPE_WIDTH_MAX ? broken_row_length[0] : STRIPE_WIDTH_MAX;
+    length = 0;
+    for (int r = 0; r < GEOMETRY_ROWS; r++) length += broken_row_length[r];
+    if (frame_count >= MAX_FRAMES || pair_count + length > MAX_PAIRS) begin
+      report_error("composed stream is larger than the bench holds");
+      finish_run();
+      return;
+    end
+    for (int r = 0; r < GEOMETRY_ROWS; r++) begin
+      for (int c = 0; c < broken_row_length[r]; c++) begin
+        user = 0;
+        if (r == 0 && c == 0) user = 16'h0700 | 16'(tag & 'hFF);
+        if (r == GEOMETRY_ROWS - 1 && c == broken_row_length[r] - 1) user = eof ? 16'h1800 : 16'h0800;
+        x = 10'(random_word());
+        y = x ^ 10'(random_word() & 'h3F);
+        pairs[pair_count++] = {4'(c == broken_row_length[r] - 1), user, 6'h0, y, 6'h0, x};
+      end
+      for (int c = 16; c < width - 16; c++)
+        blur_samples[blur_count++] = 20'(1 << BLUR_UNDEFINED_BIT) | 20'(c == width - 17 ? 1 << 16 : 0);
+    end
+    for (int w = 0; w < FRAME_WORDS; w++) frame_words[frame_count * FRAME_WORDS + w] = 0;
+    frame_words[frame_count * FRAME_WORDS][39:32] = 8'(tag);
+    frame_undefined[frame_count] = 1;
+    frame_count++;
+  endfunction
+
+  function automatic void compose_finish();
+    derive_case(0);
     for (int f = 0; f < MAX_FRAMES; f++) score_override_valid[f] = 0;
-    progress($sformatf("case %s: %0d pairs, %0d frames, %0d stripes, %0d blur and %0d previous samples, %0d vectors",
-                       case_name, pair_count, frame_count, stripe_count, blur_count, prev_count, vector_count));
-  endtask
+    progress($sformatf("composed %0d frames: %0d pairs, %0d stripes, %0d blur and %0d previous samples", frame_count,
+                       pair_count, stripe_count, blur_count, prev_count));
+  endfunction
 
   // Coarse beats that the lane owes for a stripe row: scale s + 1 gets the even row and column windows of scale s,
   // whose row i leaves the lane while row i + 2 of scale s goes in. So scale-0 row r brings W/2 scale-1 pixels
@@ -634,6 +822,11 @@ module murau_vqm_tb;
     flush_blur_owed = 0;
     flush_prev_owed = 0;
     blur_received = 0;
+    blur_mismatch_frame = -1;
+    blur_mismatches = 0;
+    credit_frame = -1;
+    credit_breaks = 0;
+    credit_worst = 0;
     blur_owed_max = 0;
     prev_ahead_max = -1000000;
     pairs_taken = 0;
@@ -742,11 +935,29 @@ module murau_vqm_tb;
     service_flag = 0;
     service_vector = 0;
     service_text = "";
+    procedure_go = 0;
+    procedure_done = 0;
+    procedure_operation = 0;
+    procedure_number = 0;
+    procedure_text = "";
     window_requested = 0;
     window_request_time = 0;
     for (int v = 0; v < MAX_VECTORS; v++) begin
       model_mirror[v] = 0;
     end
+    for (int i = 0; i < 6; i++) begin
+      scale_mirror[i] = 0;
+      offset_mirror[i] = 0;
+    end
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      frame_undefined[f] = 0;
+    end
+    source_frame_count = 0;
+    period_request = 0;
+    hclk_stretch_ns = 0;
+    rated_period_ns = 0.833;
+    last_progress_cycle = 0;
+    pressure_on = 0;
 
     // idle ports
     clk = 0;
@@ -774,18 +985,39 @@ module murau_vqm_tb;
   endfunction
 
   // clocks
+  // Take a new period at a rising edge, before the core side reads it for that cycle
   initial begin : core_clock
     #(START_NS * 1ns);
     wait (clocks_running);
     forever begin
       #(clk_low_ns * 1ns);
       clk = 1;
+      if (period_request > 0) begin
+        set_clock_halves(period_request);
+        period_request = 0;
+      end
       #(clk_high_ns * 1ns);
       clk = 0;
     end
   end
 
-  // Start hclk at an odd offset, so its edges never line up with clk's
+  function automatic void set_clock_halves(real period);
+    int period_ps;
+    period_ns = period;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    clk_high_ns = (period_ps / 2) / 1000.0;
+    clk_low_ns = (period_ps - period_ps / 2) / 1000.0;
+  endfunction
+
+  // Run clk at another period from its next rising edge on
+  task automatic change_core_period(real period);
+    period_request = period;
+    wait (period_request == 0);
+    progress($sformatf("clk period now %0.3f ns, hclk period %0.3f ns", period_ns, HCLK_PERIOD_NS));
+  endtask
+
+  // Start hclk at an odd offset, so its edges never line up with clk's. A low phase can be stretched once, which
+  // moves every later edge against clk's.
   initial begin : ahb_clock
     #(START_NS * 1ns);
     wait (clocks_running);
@@ -795,8 +1027,18 @@ module murau_vqm_tb;
       hclk = 1;
       #(HCLK_PERIOD_NS / 2.0 * 1ns);
       hclk = 0;
+      if (hclk_stretch_ns > 0) begin
+        #(hclk_stretch_ns * 1ns);
+        hclk_stretch_ns = 0;
+      end
     end
   end
+
+  // Move hclk's edges by a random part of a clk period, so that a sweep meets the crossing at every phase
+  task automatic shift_hclk_phase();
+    hclk_stretch_ns = (1 + random_below(999)) * period_ns / 1000.0;
+    wait (hclk_stretch_ns == 0);
+  endtask
 
   // Drive core-side inputs after each edge and sample outputs just before the next
   initial begin : core_side
@@ -815,8 +1057,9 @@ module murau_vqm_tb;
     end
   end
 
-  // Note the last change of either reset
-  always @(rst_n, hresetn) reset_change_time = $realtime;
+  // Note the last change of either reset. Verilator never runs this block again on a plain change list, so the
+  // list names both edges of each reset.
+  always @(posedge rst_n or negedge rst_n or posedge hresetn or negedge hresetn) reset_change_time = $realtime;
 
   // hready follows the only slave's hreadyout
   initial begin : ahb_ready
@@ -862,7 +1105,7 @@ module murau_vqm_tb;
       if (fired >= 0 && pair_sparse[fired]) begin
         pix_sparse_count++;
         pix_gap = SPARSE_GAP;
-        if (pair_produces[fired] && pix_sparse_count % SPARSE_PAUSE_EVERY == 0) begin
+        if (pair_produces[fired] > 0 && pix_sparse_count % SPARSE_PAUSE_EVERY == 0) begin
           pix_gap = SPARSE_PAUSE;
           pix_sparse_pauses++;
         end
@@ -1136,6 +1379,7 @@ module murau_vqm_tb;
     end
 
     if (score_fire || pix_fire || prev_fire || blur_fire) last_activity_cycle = core_cycle;
+    if (score_fire || pix_fire) last_progress_cycle = core_cycle;
     if (core_cycle - last_activity_cycle > IDLE_LIMIT_CYCLES) begin
       report_error({$sformatf("no handshake on any port for %0d cycles: pair %0d valid %b ready %b, ", IDLE_LIMIT_CYCLES,
                               pix_next, s_axis_pix_tvalid, s_axis_pix_tready),
@@ -1175,7 +1419,14 @@ module murau_vqm_tb;
       return;
     end
     expected = expected_score(frame);
-    if (m_score_data !== expected)
+    if (frame_undefined[frame]) begin
+      if (m_score_data[39:32] !== expected[39:32])
+        report_error($sformatf("score tag mismatch, frame %0d, whose score is undefined: got tag %h score %h, expected tag %h",
+                               frame, m_score_data[39:32], m_score_data[31:0], expected[39:32]));
+      else
+        progress($sformatf("frame %0d, which breaks the geometry rules, scored %h, tag %h", frame, m_score_data[31:0],
+                           m_score_data[39:32]));
+    end else if (m_score_data !== expected)
       report_error($sformatf("score mismatch, frame %0d: got tag %h score %h, expected tag %h score %h", frame,
                              m_score_data[39:32], m_score_data[31:0], expected[39:32], expected[31:0]));
     else
@@ -1199,6 +1450,12 @@ module murau_vqm_tb;
     if (user[9]) begin
       pix_frame = frame_of_pair(pix_next);
       pix_early_pairs = 0;
+
+      // a frame whose last stripe had no eof ends at the next sof
+      if (pix_frame > 0 && frame_eof_pair[pix_frame - 1] < 0 && eof_frame_last < pix_frame - 1) begin
+        eof_frame_last = pix_frame - 1;
+        eof_time[pix_frame - 1] = $realtime;
+      end
     end
     if (pix_frame >= 2 && score_next < pix_frame - 1) begin
       pix_early_pairs++;
@@ -1254,10 +1511,8 @@ module murau_vqm_tb;
     end
 
     // interior pairs pace the previous-luma stream
-    if (pair_interior[pix_next]) begin
-      interior_taken++;
-      if (!frame_first[pix_frame]) nonfirst_interior_taken++;
-    end
+    interior_taken += pair_interior[pix_next];
+    if (!frame_first[pix_frame]) nonfirst_interior_taken += pair_interior[pix_next];
     check_credits(user);
 
     // end of frame
@@ -1310,28 +1565,51 @@ module murau_vqm_tb;
   // A pair two rows and two columns past an interior pixel completes that pixel's window, so it needs a
   // blurred-luma credit and, in a frame with a previous frame, a previous-luma sample in the FIFO. The flush beats
   // of the stripe's last two rows take theirs during the turnaround, so they count from the next pair on. Pairs
-  // held in the pin register and the skid buffer have taken neither yet.
+  // held in the pin register and the skid buffer have taken neither yet. The last pair of a short row completes
+  // the windows of its padding too, and the input may still be padding with it while the next 5 pairs wait, so its
+  // extra samples count as held for the 5 pairs after it.
   function automatic void check_credits(logic [15:0] user);
+    int held_extra;
     blur_owed += flush_blur_owed;
     prev_owed += flush_prev_owed;
     flush_blur_owed = 0;
     flush_prev_owed = 0;
-    if (pair_produces[pix_next]) begin
-      blur_owed++;
-      if (!frame_first[pix_frame]) prev_owed++;
-    end
+    blur_owed += pair_produces[pix_next];
+    if (!frame_first[pix_frame]) prev_owed += pair_produces[pix_next];
+    held_extra = 0;
+    for (int k = pix_next - INPUT_HELD_MAX; k <= pix_next; k++)
+      if (k >= 0 && pair_produces[k] > 1) held_extra += pair_produces[k] - 1;
     if (blur_owed - blur_received > blur_owed_max) blur_owed_max = blur_owed - blur_received;
     if (prev_owed - prev_taken > prev_ahead_max) prev_ahead_max = prev_owed - prev_taken;
-    blur_credit_rule: assert (blur_owed - blur_received <= BLUR_FIFO_DEPTH + INPUT_HELD_MAX)
-      else report_error($sformatf("pair %0d taken with %0d blurred-luma samples owed, beyond the %0d credits and %0d held pairs, so s_axis_pix_tready should have been low",
-                                  pix_next, blur_owed - blur_received, BLUR_FIFO_DEPTH, INPUT_HELD_MAX));
-    if (prev_owed - prev_taken > INPUT_HELD_MAX)
+    if (pix_frame != credit_frame) begin
+      note_credit_breaks();
+      credit_frame = pix_frame;
+    end
+    blur_credit_rule: assert (blur_owed - blur_received <= BLUR_FIFO_DEPTH + INPUT_HELD_MAX + held_extra)
+      else begin
+        credit_breaks++;
+        if (blur_owed - blur_received > credit_worst) credit_worst = blur_owed - blur_received;
+        if (credit_breaks == 1)
+          report_error($sformatf("pair %0d (frame %0d, row %0d, pair %0d of the row) taken with %0d blurred-luma samples owed, beyond the %0d credits and %0d held, so s_axis_pix_tready should have been low",
+                                 pix_next, pix_frame, pair_row[pix_next], pair_position[pix_next],
+                                 blur_owed - blur_received, BLUR_FIFO_DEPTH, INPUT_HELD_MAX + held_extra));
+      end
+    if (prev_owed - prev_taken > INPUT_HELD_MAX + held_extra)
       report_error($sformatf("pair %0d taken with %0d previous-luma samples needed and %0d taken",
                              pix_next, prev_owed, prev_taken));
     if (user[11]) begin
-      flush_blur_owed = 2 * (pix_next - row_first_index - 31);
+      flush_blur_owed = 2 * (pair_width[pix_next] - 32);
       flush_prev_owed = frame_first[pix_frame] ? 0 : flush_blur_owed;
     end
+  endfunction
+
+  // Report the further pairs of a frame taken beyond the credits once
+  function automatic void note_credit_breaks();
+    if (credit_breaks > 1)
+      report_error($sformatf("frame %0d: %0d pairs taken beyond the blurred-luma credits in all, with up to %0d samples owed",
+                             credit_frame, credit_breaks, credit_worst));
+    credit_breaks = 0;
+    credit_worst = 0;
   endfunction
 
   function automatic void handle_prev();
@@ -1343,18 +1621,45 @@ module murau_vqm_tb;
 
   function automatic void handle_blur();
     logic [19:0] expected;
+    int frame;
+    frame = blur_next < blur_count ? frame_of_blur(blur_next) : frame_count;
+    if (frame != blur_mismatch_frame) begin
+      note_blur_mismatches();
+      blur_mismatch_frame = frame;
+    end
     if (blur_next >= blur_count) begin
-      report_error($sformatf("unexpected blurred-luma sample %h (tlast %b) after the last one", m_axis_blur_tdata,
-                             m_axis_blur_tlast));
+      blur_mismatches++;
+      if (blur_mismatches == 1)
+        report_error($sformatf("unexpected blurred-luma sample %h (tlast %b) after the last one", m_axis_blur_tdata,
+                               m_axis_blur_tlast));
       return;
     end
     expected = blur_samples[blur_next];
-    if (m_axis_blur_tdata !== expected[15:0] || m_axis_blur_tlast !== expected[16]) begin
-      report_error($sformatf("blurred-luma mismatch, sample %0d: got %h tlast %b, expected %h tlast %b", blur_next,
-                             m_axis_blur_tdata, m_axis_blur_tlast, expected[15:0], expected[16]));
+    if (!expected[BLUR_UNDEFINED_BIT]
+        && (m_axis_blur_tdata !== expected[15:0] || m_axis_blur_tlast !== expected[16])) begin
+      blur_mismatches++;
+      if (blur_mismatches == 1)
+        report_error($sformatf("blurred-luma mismatch, sample %0d (frame %0d): got %h tlast %b, expected %h tlast %b",
+                               blur_next, frame, m_axis_blur_tdata, m_axis_blur_tlast, expected[15:0], expected[16]));
     end
     blur_next++;
     blur_received++;
+  endfunction
+
+  // Report the count of a frame's mismatched samples once, beyond the first, since a lost or extra sample moves
+  // every later one
+  function automatic void note_blur_mismatches();
+    if (blur_mismatches > 1 && blur_mismatch_frame >= frame_count)
+      report_error($sformatf("%0d unexpected blurred-luma samples in all after the last one", blur_mismatches));
+    else if (blur_mismatches > 1)
+      report_error($sformatf("frame %0d: %0d blurred-luma samples mismatched in all", blur_mismatch_frame, blur_mismatches));
+    blur_mismatches = 0;
+  endfunction
+
+  function automatic int frame_of_blur(int index);
+    for (int f = 0; f < frame_count; f++)
+      if (index < frame_blur_start[f + 1]) return f;
+    return frame_count - 1;
   endfunction
 
   // Wait for a number of core cycles
@@ -1711,7 +2016,11 @@ module murau_vqm_tb;
     pix_restart_index = frame_pair_start[frame];
     prev_restart = 1;
     prev_restart_index = frame_prev_start[frame];
+    note_blur_mismatches();
+    note_credit_breaks();
+    credit_frame = -1;
     blur_next = frame_blur_start[frame];
+    blur_mismatch_frame = -1;
     score_next = frame;
     score_seen_valid = 0;
     score_waiting = 0;
@@ -1772,6 +2081,8 @@ module murau_vqm_tb;
     phase = "drain";
     start = core_cycle;
     while (blur_next < frame_blur_start[frame_count] && core_cycle - start < 20000) @(posedge clk);
+    note_blur_mismatches();
+    note_credit_breaks();
     if (blur_next < frame_blur_start[frame_count])
       report_error($sformatf("only %0d of %0d blurred-luma samples arrived", blur_next, frame_blur_start[frame_count]));
     if (prev_next != prev_count)
@@ -1787,6 +2098,7 @@ module murau_vqm_tb;
     if (low == 0 && value == 0) return 1;
     for (int count = (low < 1 ? 1 : low); count <= high; count++) begin
       if (count <= scores_sent.size()) candidate = scores_sent[count - 1];
+      else if (score_next < frame_count && frame_undefined[score_next] && !tag) return 1;
       else if (score_next < frame_count) candidate = expected_score(score_next);
       else continue;
       if (tag ? value === {24'h0, candidate[39:32]} : value === candidate[31:0]) return 1;
@@ -1825,7 +2137,7 @@ module murau_vqm_tb;
     // latency from the last total to the score
     reg_read(ADDR_LATENCY, value);
     if (value[31:16] !== 0) report_error($sformatf("LATENCY reads %h: unused bits set", value));
-    if (latency_strict) begin
+    if (latency_strict && !frame_undefined[frame]) begin
       if (value > SCORE_LATENCY_MAX || value == 0)
         report_error($sformatf("LATENCY of frame %0d is %0d cycles, expected 1 to %0d", frame, value, SCORE_LATENCY_MAX));
       if (!score_override_valid[frame] && value < 6 * (case_num_vectors - 1))
@@ -1838,10 +2150,10 @@ module murau_vqm_tb;
     for (int feature = 0; feature < 6; feature++) begin
       for (int word = 0; word < 4; word++) begin
         reg_read(ADDR_TOTAL + 13'(16 * feature + 4 * word), value);
-        found = 0;
+        found = frame_undefined[frame];
         for (int f = frame; f <= eof_frame_last && f < frame_count; f++) begin
           total = expected_total(f, feature, word / 2);
-          if (value === (word % 2 == 0 ? total[31:0] : {24'h0, total[39:32]})) found = 1;
+          if (value === (word % 2 == 0 ? total[31:0] : {24'h0, total[39:32]}) || frame_undefined[f]) found = 1;
         end
         if (!found) begin
           total = expected_total(frame, feature, word / 2);
@@ -1923,6 +2235,39 @@ module murau_vqm_tb;
 
   task automatic finish_streams();
     call_service(SERVICE_FINISH_STREAMS);
+  endtask
+
+  // Run the long procedures of the tests in a process of their own too, so that each is built once
+  localparam int PROCEDURE_HRESETN_SWEEPS = 1;
+  localparam int PROCEDURE_GEOMETRY_PASS = 2;
+
+  task automatic call_procedure(int operation, int number = 0, string text = "");
+    procedure_operation = operation;
+    procedure_number = number;
+    procedure_text = text;
+    procedure_done = 0;
+    procedure_go = 1;
+    wait (procedure_done);
+  endtask
+
+  initial begin : procedures
+    #(START_NS * 1ns);
+    wait (clocks_running);
+    forever begin
+      wait (procedure_go);
+      procedure_go = 0;
+      if (procedure_operation == PROCEDURE_HRESETN_SWEEPS) hresetn_sweeps_steps(procedure_number);
+      else if (procedure_operation == PROCEDURE_GEOMETRY_PASS) geometry_pass_steps(procedure_text, procedure_number);
+      procedure_done = 1;
+    end
+  end
+
+  task automatic hresetn_sweeps(int vector);
+    call_procedure(PROCEDURE_HRESETN_SWEEPS, vector);
+  endtask
+
+  task automatic geometry_pass(string title, int pressure_from);
+    call_procedure(PROCEDURE_GEOMETRY_PASS, pressure_from, title);
   endtask
 
   // Tests
@@ -2164,70 +2509,135 @@ module murau_vqm_tb;
     end
   endtask
 
+  // A random word that no SCALE or OFFSET register can read, since those read back sign-extended
+  function automatic logic [31:0] unlike_fields();
+    logic [31:0] value;
+    value = random_word();
+    if (value[31:16] == 16'h0000 || value[31:16] == 16'hFFFF) value[31:16] = 16'h5AC3;
+    return value;
+  endfunction
+
+  // Give every SCALE and OFFSET register a value of its own, so that a read can tell its answer from another's
+  task automatic mark_fields();
+    logic [15:0] field;
+    for (int i = 0; i < 6; i++) begin
+      field = 16'(random_word());
+      scale_mirror[i] = {{16{field[15]}}, field};
+      reg_write(ADDR_SCALE + 13'(4 * i), {16'(random_word()), field});
+      field = 16'(random_word());
+      offset_mirror[i] = {{16{field[15]}}, field};
+      reg_write(ADDR_OFFSET + 13'(4 * i), {16'(random_word()), field});
+    end
+    for (int i = 0; i < 6; i++) begin
+      reg_check(ADDR_SCALE + 13'(4 * i), scale_mirror[i], $sformatf("SCALE[%0d]", i));
+      reg_check(ADDR_OFFSET + 13'(4 * i), offset_mirror[i], $sformatf("OFFSET[%0d]", i));
+    end
+  endtask
+
+  // Take a transfer in the first cycle after an hresetn pulse, at another address than the cut one: on even steps a
+  // read of SCALE[i], which must return its own value, and on odd steps a write of OFFSET[i], which must be done
+  task automatic transfer_after_pulse(int step);
+    logic [31:0] value;
+    logic [31:0] unused;
+    int outcome;
+    int index;
+    index = (step + 6) % 6;
+    if (step % 2 == 0) begin
+      ahb_access(0, ADDR_SCALE + 13'(4 * index), 0, value, outcome);
+      if (outcome != AHB_OKAY || value !== scale_mirror[index])
+        report_error($sformatf("read of SCALE[%0d] in the first cycle after hresetn: %s %h, expected OKAY %h", index,
+                               outcome_name(outcome), value, scale_mirror[index]));
+    end else begin
+      value = random_word();
+      ahb_access(1, ADDR_OFFSET + 13'(4 * index), value, unused, outcome);
+      if (outcome != AHB_OKAY)
+        report_error($sformatf("write of OFFSET[%0d] in the first cycle after hresetn ended %s", index,
+                               outcome_name(outcome)));
+      offset_mirror[index] = {{16{value[15]}}, value[15:0]};
+      reg_check(ADDR_OFFSET + 13'(4 * index), offset_mirror[index],
+                $sformatf("OFFSET[%0d] written in the first cycle after hresetn", index));
+    end
+  endtask
+
+  // Start hresetn at its minimum length a number of hclk cycles into a transfer, or one cycle before it
+  task automatic pulse_into_transfer(int step, bit write, logic [12:0] address, logic [31:0] write_data,
+                                     output logic [31:0] read_data, output int outcome);
+    logic [31:0] data;
+    int result;
+    shift_hclk_phase();
+    fork
+      begin
+        if (step < 0) begin
+          @(posedge hclk);
+          #(DRIVE_NS * 1ns);
+          ahb_drive_time = $realtime;
+        end
+        ahb_access(write, address, write_data, data, result);
+      end
+      begin
+        if (step > 0) begin
+          repeat (step) @(posedge hclk);
+          #(DRIVE_NS * 1ns);
+        end
+        hresetn_low(HRESETN_MIN_CYCLES);
+      end
+    join
+    read_data = data;
+    outcome = result;
+  endtask
+
+  // hresetn at its minimum length over every cycle of a register read, then a transfer in the first cycle after
+  task automatic sweep_hresetn_read(real duration_ns);
+    logic [31:0] bias;
+    logic [31:0] value;
+    int outcome;
+    int steps;
+    steps = $rtoi(duration_ns / HCLK_PERIOD_NS) + 2;
+    phase = "hresetn over a register read";
+    bias = unlike_fields();
+    reg_write(ADDR_BIAS, bias);
+    for (int step = -1; step <= steps; step++) begin
+      pulse_into_transfer(step, 0, ADDR_BIAS, 0, value, outcome);
+      transfer_after_pulse(step);
+      if (outcome == AHB_OKAY && value !== bias)
+        report_error($sformatf("BIAS read that ended OKAY under hresetn returned %h, expected %h", value, bias));
+      progress($sformatf("hresetn falls %0d hclk cycles into a BIAS read, which ends %s", step, outcome_name(outcome)));
+    end
+  endtask
+
   // hresetn at its minimum length over every cycle of a register write, then a transfer in the first cycle after
   task automatic sweep_hresetn_write(real duration_ns);
     logic [31:0] num_vectors;
-    logic [31:0] scale;
     logic [31:0] old_value;
     logic [31:0] value;
     logic [31:0] read_value;
     logic [31:0] unused;
     int outcome;
-    int outcome_after;
     int steps;
     steps = $rtoi(duration_ns / HCLK_PERIOD_NS) + 2;
     phase = "hresetn over a register write";
     reg_read(ADDR_BIAS, old_value);
     reg_read(ADDR_NUM_VECTORS, num_vectors);
-    reg_read(ADDR_SCALE, scale);
     for (int step = -1; step <= steps; step++) begin
-      value = random_word();
-      fork
-        begin
-          if (step < 0) begin
-            @(posedge hclk);
-            #(DRIVE_NS * 1ns);
-            ahb_drive_time = $realtime;
-          end
-          ahb_access(1, ADDR_BIAS, value, unused, outcome);
-        end
-        begin
-          if (step > 0) begin
-            repeat (step) @(posedge hclk);
-            #(DRIVE_NS * 1ns);
-          end
-          hresetn_low(HRESETN_MIN_CYCLES);
-        end
-      join
+      value = unlike_fields();
+      pulse_into_transfer(step, 1, ADDR_BIAS, value, unused, outcome);
+      transfer_after_pulse(step);
 
-      // first cycle after hresetn: a read, or a write and a read
-      if (step % 2 == 0) begin
-        ahb_access(0, ADDR_BIAS, 0, read_value, outcome_after);
-        if (outcome_after != AHB_OKAY)
-          report_error($sformatf("read in the first cycle after hresetn ended %s", outcome_name(outcome_after)));
-        if (outcome == AHB_OKAY ? read_value !== value : read_value !== value && read_value !== old_value)
-          report_error($sformatf("BIAS after a write that ended %s under hresetn: got %h, expected %h or %h",
-                                 outcome_name(outcome), read_value, value, old_value));
-      end else begin
-        value = random_word();
-        ahb_access(1, ADDR_BIAS, value, unused, outcome_after);
-        if (outcome_after != AHB_OKAY)
-          report_error($sformatf("write in the first cycle after hresetn ended %s", outcome_name(outcome_after)));
-        reg_read(ADDR_BIAS, read_value);
-        if (read_value !== value)
-          report_error($sformatf("BIAS written in the first cycle after hresetn mismatch: got %h, expected %h", read_value,
-                                 value));
-        outcome = AHB_OKAY;
-      end
+      // the cut-off write was done or not, and done if it ended OKAY
+      reg_read(ADDR_BIAS, read_value);
+      if (outcome == AHB_OKAY ? read_value !== value : read_value !== value && read_value !== old_value)
+        report_error($sformatf("BIAS after a write that ended %s under hresetn: got %h, expected %h%s",
+                               outcome_name(outcome), read_value, value,
+                               outcome == AHB_OKAY ? "" : $sformatf(" or %h", old_value)));
       progress($sformatf("hresetn falls %0d hclk cycles into a BIAS write, which ends %s", step, outcome_name(outcome)));
       old_value = read_value;
       reg_check(ADDR_WINDOW, 1, "WINDOW");
       reg_check(ADDR_NUM_VECTORS, num_vectors, "NUM_VECTORS");
-      reg_check(ADDR_SCALE, scale, "SCALE[0]");
+      reg_check(ADDR_SCALE, scale_mirror[0], "SCALE[0]");
     end
   endtask
 
-  // hresetn at its minimum length over every cycle of a model vector commit
+  // hresetn at its minimum length over every cycle of a model vector commit, then a transfer in the first cycle after
   task automatic sweep_hresetn_commit(real duration_ns, int vector);
     logic [127:0] value;
     logic [127:0] old_value;
@@ -2242,23 +2652,8 @@ module murau_vqm_tb;
       old_value = model_mirror[vector];
       value = {random_word(), random_word(), random_word(), random_word()};
       for (int w = 0; w < 3; w++) reg_write(ADDR_MODEL + 13'(16 * vector + 4 * w), value[32 * w +: 32]);
-      fork
-        begin
-          if (step < 0) begin
-            @(posedge hclk);
-            #(DRIVE_NS * 1ns);
-            ahb_drive_time = $realtime;
-          end
-          ahb_access(1, ADDR_MODEL + 13'(16 * vector + 12), value[127:96], unused, outcome);
-        end
-        begin
-          if (step > 0) begin
-            repeat (step) @(posedge hclk);
-            #(DRIVE_NS * 1ns);
-          end
-          hresetn_low(HRESETN_MIN_CYCLES);
-        end
-      join
+      pulse_into_transfer(step, 1, ADDR_MODEL + 13'(16 * vector + 12), value[127:96], unused, outcome);
+      transfer_after_pulse(step);
       for (int w = 0; w < 4; w++) begin
         ahb_access(0, ADDR_MODEL + 13'(16 * vector + 4 * w), 0, stored[32 * w +: 32], outcome_after);
         if (outcome_after != AHB_OKAY)
@@ -2274,6 +2669,19 @@ module murau_vqm_tb;
       check_vector(vector - 1, model_mirror[vector - 1], "beside the commit");
       check_vector(vector + 1, model_mirror[vector + 1], "beside the commit");
     end
+  endtask
+
+  // Every hresetn sweep with the window open, then the case's model and registers back
+  task automatic hresetn_sweeps_steps(int vector);
+    real duration_ns;
+    window_open();
+    measure_write(duration_ns);
+    mark_fields();
+    sweep_hresetn_read(duration_ns);
+    sweep_hresetn_write(duration_ns);
+    sweep_hresetn_commit(duration_ns, vector);
+    window_close();
+    restore_model(vector);
   endtask
 
   // Put the case's model and registers back after a sweep
@@ -2347,7 +2755,6 @@ module murau_vqm_tb;
   endtask
 
   task automatic test_reset_ahb();
-    real duration_ns;
     logic [31:0] value;
     int outcome;
     int vector;
@@ -2385,15 +2792,12 @@ module murau_vqm_tb;
     reg_check(ADDR_FRAME_COUNT, 32'(frame_count), "FRAME_COUNT");
     reg_check(ADDR_LAST_SCORE, expected_score_value(frame_count - 1), "LAST_SCORE");
 
-    // sweeps with the window open
+    // sweeps at the rated clocks, then with clk slower than hclk
     vector = case_num_vectors > 2 ? case_num_vectors / 2 : 1;
-    window_open();
-    measure_write(duration_ns);
-    reg_write(ADDR_BIAS, config_bias());
-    sweep_hresetn_write(duration_ns);
-    sweep_hresetn_commit(duration_ns, vector);
-    window_close();
-    restore_model(vector);
+    hresetn_sweeps(vector);
+    change_core_period(SLOW_PERIOD_NS);
+    hresetn_sweeps(vector);
+    change_core_period(rated_period_ns);
 
     // the whole case again
     phase = "case after the sweeps";
@@ -2402,11 +2806,15 @@ module murau_vqm_tb;
     finish_streams();
   endtask
 
-  function automatic logic [31:0] config_bias();
-    for (int i = 0; i < config_count; i++)
-      if (config_writes[i][47:32] == 16'(ADDR_BIAS)) return config_writes[i][31:0];
-    return 0;
-  endfunction
+  // The hresetn sweeps alone, eight times over at other phases, for runs with another synchronizer model
+  task automatic test_hresetn_sweeps();
+    initial_reset(0);
+    load_model();
+    for (int round = 0; round < 8; round++) begin
+      progress($sformatf("hresetn sweeps, round %0d", round + 1));
+      hresetn_sweeps(case_num_vectors > 2 ? case_num_vectors / 2 : 1);
+    end
+  endtask
 
   task automatic test_reset_both();
     logic [31:0] value;
@@ -2732,6 +3140,166 @@ module murau_vqm_tb;
     report_pace();
   endtask
 
+  // Stream a composed case and read the registers after each score. When the pixel input takes no pair and no
+  // score comes for STOP_CYCLES, the engine has stopped for good: the check fails, and a core reset lets the
+  // stream go on at the next frame that has not started.
+  task automatic run_geometry_frames();
+    int frame;
+    int restart;
+    string where;
+    pix_stop = pair_count;
+    last_progress_cycle = core_cycle;
+    while (score_next < frame_count) begin
+      frame = score_next;
+      @(posedge clk);
+      if (score_next > frame) begin
+        check_after_score(frame);
+        continue;
+      end
+      if (core_cycle - last_progress_cycle < STOP_CYCLES) continue;
+
+      // report where the engine stopped
+      if (pix_next < pix_stop && s_axis_pix_tvalid)
+        where = $sformatf("s_axis_pix_tready low for %0d cycles with pair %0d waiting (frame %0d, row %0d, pair %0d of the row)",
+                          core_cycle - last_progress_cycle, pix_next, frame_of_pair(pix_next), pair_row[pix_next],
+                          pair_position[pix_next]);
+      else
+        where = $sformatf("no pair taken and no score for %0d cycles, %0d of %0d pairs sent",
+                          core_cycle - last_progress_cycle, pix_next, pix_stop);
+      report_error($sformatf("engine stopped for good: %s, while frame %0d waits for its score", where, frame));
+
+      // reset the core and go on at the next frame that has not started
+      restart = pix_next < pair_count ? frame_of_pair(pix_next) : frame_count;
+      if (pix_next < pair_count && pix_next != frame_pair_start[restart]) restart++;
+      if (restart < score_next) restart = score_next;
+      progress($sformatf("rst_n pulse, frames %0d to %0d are given up, and the stream goes on at frame %0d", score_next,
+                         restart - 1, restart));
+      @(posedge clk);
+      #(DRIVE_NS * 1ns);
+      rst_n = 0;
+      rst_n_fall_time = $realtime;
+      #(RST_N_MIN_NS * 1ns);
+      rst_n = 1;
+      rst_n_rise_time = $realtime;
+      restart_streams(restart, 1);
+      pix_stop = pair_count;
+      if (restart < frame_count) reload_config();
+      last_progress_cycle = core_cycle;
+    end
+  endtask
+
+  // Stream the composed case from its first frame, with m_axis_blur_tready low for 3,000 of every 5,000 cycles from
+  // a frame on when pressure_from is not negative
+  task automatic geometry_pass_steps(string title, int pressure_from);
+    rewind_case();
+    phase = title;
+    progress(title);
+    pressure_on = 0;
+    fork
+      begin
+        run_geometry_frames();
+        pressure_on = 0;
+      end
+      begin
+        if (pressure_from >= 0) begin
+          while (pix_next < frame_pair_start[pressure_from] && score_next < frame_count) @(posedge clk);
+          pressure_on = score_next < frame_count;
+          if (pressure_on)
+            progress($sformatf("m_axis_blur_tready low for %0d of every %0d cycles from frame %0d on",
+                               PRESSURE_LOW_CYCLES, PRESSURE_PERIOD_CYCLES, pressure_from));
+          while (pressure_on) begin
+            blur_hold_request = PRESSURE_LOW_CYCLES;
+            core_cycles(PRESSURE_PERIOD_CYCLES);
+          end
+        end
+      end
+    join
+    finish_streams();
+  endtask
+
+  // Set the row lengths of a broken frame of one stripe, and say whether its last pair has eof
+  function automatic bit broken_variant(int variant);
+    for (int r = 0; r < GEOMETRY_ROWS; r++) broken_row_length[r] = variant == 2 ? 240 : variant == 4 ? 272 : 256;
+    if (variant == 0) broken_row_length[5] = 240;
+    if (variant == 1) broken_row_length[5] = 224;
+    if (variant == 2) broken_row_length[5] = 256;
+    if (variant == 3) for (int r = 20; r < 23; r++) broken_row_length[r] = 272;
+    return variant != 5;
+  endfunction
+
+  // Each pass is a list of frames: broken frames (B and their variant) and frames of the small case (S, its frame
+  // number and a tag that replaces the case's, unless -1)
+  function automatic string geometry_plan(int pass);
+    case (pass)
+      0: return "B0 S0 S1 B0 S2 B1 S0 S1 S2";
+      1: return "B2 S0 S1 S2";
+      2: return "B3 S0 S1";
+      3: return "B4 S0 S1";
+      default: return "B5 S0:2 S1:3";
+    endcase
+  endfunction
+
+  function automatic string geometry_title(int pass);
+    case (pass)
+      0: return "a row 16 pairs short twice, then a row 32 pairs short, in 256-column stripes";
+      1: return "a row 16 pairs long in a 240-column stripe, then blurred-luma back-pressure";
+      2: return "three consecutive rows 16 pairs longer than the stripe's first row";
+      3: return "a stripe of 272 columns";
+      default: return "a frame without eof, so the next sof must start a frame of its own";
+    endcase
+  endfunction
+
+  // Build a pass's stream from its plan. Broken frames take tags from 0xB0 on, except that the frame without eof
+  // takes tag 1.
+  function automatic void compose_plan(int pass);
+    string plan;
+    byte kind;
+    int number;
+    int tag;
+    int broken;
+    plan = geometry_plan(pass);
+    compose_start();
+    broken = 0;
+    for (int i = 0; i < plan.len(); i++) begin
+      kind = plan[i];
+      number = plan[i + 1] - "0";
+      tag = -1;
+      i += 2;
+      if (i < plan.len() && plan[i] == ":") begin
+        tag = plan[i + 1] - "0";
+        i += 2;
+      end
+      if (kind == "S") begin
+        compose_case_frame(number, tag);
+      end else if (broken_variant(number)) begin
+        compose_broken_frame('hB0 + 4 * pass + broken, 1);
+        broken++;
+      end else begin
+        compose_broken_frame(1, 0);
+      end
+    end
+    compose_finish();
+  endfunction
+
+  // Frames that break the geometry rules, each followed by frames of the small case that must come out exact
+  task automatic geometry_passes();
+    rewind_case();
+    case_name = "small";
+    load_case();
+    keep_source();
+    load_model();
+    pace_strict = 0;
+    for (int pass = 0; pass < 5; pass++) begin
+      compose_plan(pass);
+      geometry_pass(geometry_title(pass), pass == 1 ? 1 : -1);
+    end
+  endtask
+
+  task automatic test_geometry();
+    initial_reset(0);
+    geometry_passes();
+  endtask
+
   task automatic test_edge();
     initial_reset(0);
     load_model();
@@ -2761,6 +3329,9 @@ module murau_vqm_tb;
     // the gain case, with the source pausing after single pairs
     sparse_gain_case();
     report_pace();
+
+    // frames that break the geometry rules
+    geometry_passes();
   endtask
 
   function automatic string default_case(string test);
@@ -2776,7 +3347,6 @@ module murau_vqm_tb;
   end
 
   initial begin : main
-    int period_ps;
     #(START_NS * 1ns);
     reporter_ready = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2785,9 +3355,8 @@ module murau_vqm_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 1;
-    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-    clk_high_ns = (period_ps / 2) / 1000.0;
-    clk_low_ns = (period_ps - period_ps / 2) / 1000.0;
+    rated_period_ns = period_ns;
+    set_clock_halves(period_ns);
     progress($sformatf("seed %0d, clk period %0.3f ns, hclk period %0.3f ns", seed, period_ns, HCLK_PERIOD_NS));
     load_case();
     clocks_running = 1;
@@ -2795,11 +3364,13 @@ module murau_vqm_tb;
     else if (test_name == "stalls") test_stalls();
     else if (test_name == "reset_core") test_reset_core();
     else if (test_name == "reset_ahb") test_reset_ahb();
+    else if (test_name == "hresetn_sweeps") test_hresetn_sweeps();
     else if (test_name == "reset_both") test_reset_both();
     else if (test_name == "gain") test_gain();
     else if (test_name == "regs") test_regs();
     else if (test_name == "pause") test_pause();
     else if (test_name == "edge") test_edge();
+    else if (test_name == "geometry") test_geometry();
     else report_error($sformatf("unknown test %s", test_name));
     progress($sformatf("%0d AHB transfers, %0d pairs taken", ahb_count, pairs_taken));
     progress($sformatf("%0d AHB transfers held to the wait-state bound, at most %0d cycles with hreadyout low",
