@@ -1,14 +1,16 @@
 # Murau-VQM tests
 
-# Continuous integration runs 'make test', four groups side by side
+# Continuous integration runs 'make test', six groups side by side
 SIGNOFF_JOBS ?= 5
 SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage
 
-.PHONY: test test-model test-xcheck test-function-top test-function-lane test-flow-lane test-flow-top
+.PHONY: test test-model test-xcheck test-crossing test-function-top test-function-eco test-function-lane test-flow-lane
+.PHONY: test-flow-top
 
 test: test-model test-xcheck
-	$(MAKE) -j 4 THREADS=4 test-function-top test-function-lane test-flow-lane test-flow-top
-	@echo "test: 6 passed, 0 failed"
+	$(MAKE) -j 6 THREADS=4 test-function-top test-function-eco test-function-lane test-flow-lane test-flow-top \
+	  test-crossing
+	@echo "test: 8 passed, 0 failed"
 
 test-model:
 	@echo "test: reference model self-test"
@@ -19,10 +21,21 @@ test-xcheck:
 	@echo "test: four-state reset"
 	$(MAKE) xcheck xcheck-eco xcheck-test
 
+# The hresetn sweeps with synchronizers that resolve one edge late at random
+test-crossing:
+	@echo "test: register crossing with late synchronizers"
+	python3 tests/crossing/run_crossing.py --work build/checks/crossing
+
 # Design, testbench and mutants of each level
 test-function-top:
 	@echo "test: function of murau_vqm"
 	signoff run signoff/murau_vqm.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_murau_vqm
+
+# The ECO design's patched RTL and testbench, in copies of their own
+test-function-eco:
+	@echo "test: function of murau_vqm_eco"
+	$(MAKE) eco-rtl eco-tb
+	signoff run signoff/murau_vqm_eco.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_murau_vqm_eco
 
 test-function-lane:
 	@echo "test: function of vqm_lane"
