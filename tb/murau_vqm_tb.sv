@@ -42,6 +42,7 @@ module murau_vqm_tb;
   localparam int INPUT_SKID_MAX = 16;
   localparam int INPUT_HELD_MAX = 5;
   localparam int STRIPE_WIDTH_MAX = 256;
+  localparam int STRIPE_ROWS_MIN = 16;
   localparam real SLOW_PERIOD_NS = 2.5;
 
   // blurred-luma back-pressure pattern
@@ -206,6 +207,8 @@ module murau_vqm_tb;
   int pair_width [0:MAX_PAIRS-1];
   int pair_row [0:MAX_PAIRS-1];
   int pair_position [0:MAX_PAIRS-1];
+  int pair_padding [0:MAX_PAIRS-1];
+  logic [15:0] pair_flags [0:MAX_PAIRS-1];
   int row_coarse_beats [0:MAX_PAIRS-1];
   int row_coarse_total [0:MAX_PAIRS-1];
   bit pair_sparse [0:MAX_PAIRS-1];
@@ -231,6 +234,7 @@ module murau_vqm_tb;
   bit source_first [0:MAX_FRAMES-1];
   int source_frame_count;
   int broken_row_length [0:GEOMETRY_ROWS-1];
+  int broken_rows;
 
   // pseudo-random source
   logic [31:0] random_state;
@@ -536,7 +540,8 @@ module murau_vqm_tb;
 
   // Derive the frame, stripe and sample tables from the pairs. A stripe is as wide as its first row, cut to 256
   // pairs. A shorter row is padded with its last pair up to that width, and a longer row loses its pairs beyond it
-  // but keeps its last one as the stripe's last column, so each pair covers the columns low to high.
+  // but keeps its last one as the stripe's last column, so each pair covers the columns low to high. A stripe of
+  // fewer than 16 rows is padded with whole rows of its last pair.
   function automatic void derive_case(bit check_header);
     int width;
     int length;
@@ -560,7 +565,11 @@ module murau_vqm_tb;
     stripe_count = 0;
     width_max = 0;
     for (int i = 0; i < pair_count; i++) begin
-      user = pairs[i][47:32];
+
+      // The input reads sos, sof, first and the tag only on a stripe's first pair, which follows an eos
+      user = pairs[i][47:32] & 16'h1800;
+      if (i == 0 || pairs[i - 1][43]) user = pairs[i][47:32] & 16'h1FFF;
+      pair_flags[i] = user;
       if (user[8]) begin
         stripe_count++;
         position = 0;
@@ -633,6 +642,12 @@ module murau_vqm_tb;
         row_coarse_total[i] = coarse_total;
         row++;
       end
+
+      // pad a short stripe after its last pair
+      pair_padding[i] = 0;
+      if (user[11] && row < STRIPE_ROWS_MIN)
+        pair_padding[i] = (STRIPE_ROWS_MIN - row) * columns_within(0, width - 1, 16, width - 17);
+      frame_interior[frame] += pair_padding[i];
       position = pairs[i][48] ? 0 : position + 1;
     end
     frame_pair_start[frame + 1] = pair_count;
@@ -703,8 +718,9 @@ module murau_vqm_tb;
     frame_count++;
   endfunction
 
-  // Append a first frame of one stripe whose rows have the lengths in broken_row_length, with random samples. Its
-  // score, totals and blurred-luma values are undefined, but its samples are as many as its first row sets.
+  // Append a first frame of one stripe of broken_rows rows, whose rows have the lengths in broken_row_length, with
+  // random samples. Its score, totals and blurred-luma values are undefined, but its samples are as many as its
+  // first row sets, in at least 16 rows.
   function automatic void compose_broken_frame(int tag, bit eof);
     int width;
     int length;
@@ -713,28 +729,55 @@ module murau_vqm_tb;
     logic [9:0] y;
     width = broken_row_length[0] < STRIPE_WIDTH_MAX ? broken_row_length[0] : STRIPE_WIDTH_MAX;
     length = 0;
-    for (int r = 0; r < GEOMETRY_ROWS; r++) length += broken_row_length[r];
+    for (int r = 0; r < broken_rows; r++) length += broken_row_length[r];
     if (frame_count >= MAX_FRAMES || pair_count + length > MAX_PAIRS) begin
       report_error("composed stream is larger than the bench holds");
       finish_run();
       return;
     end
-    for (int r = 0; r < GEOMETRY_ROWS; r++) begin
+    for (int r = 0; r < broken_rows; r++) begin
       for (int c = 0; c < broken_row_length[r]; c++) begin
         user = 0;
         if (r == 0 && c == 0) user = 16'h0700 | 16'(tag & 'hFF);
-        if (r == GEOMETRY_ROWS - 1 && c == broken_row_length[r] - 1) user = eof ? 16'h1800 : 16'h0800;
+        if (r == broken_rows - 1 && c == broken_row_length[r] - 1) user = user | (eof ? 16'h1800 : 16'h0800);
         x = 10'(random_word());
         y = x ^ 10'(random_word() & 'h3F);
         pairs[pair_count++] = {4'(c == broken_row_length[r] - 1), user, 6'h0, y, 6'h0, x};
       end
+    end
+
+    // expect one undefined sample for each interior column of each row, padding rows included
+    for (int r = 0; r < (broken_rows > STRIPE_ROWS_MIN ? broken_rows : STRIPE_ROWS_MIN); r++)
       for (int c = 16; c < width - 16; c++)
         blur_samples[blur_count++] = 20'(1 << BLUR_UNDEFINED_BIT) | 20'(c == width - 17 ? 1 << 16 : 0);
-    end
     for (int w = 0; w < FRAME_WORDS; w++) frame_words[frame_count * FRAME_WORDS + w] = 0;
     frame_words[frame_count * FRAME_WORDS][39:32] = 8'(tag);
     frame_undefined[frame_count] = 1;
     frame_count++;
+  endfunction
+
+  // Add flags that the input ignores to the frame from pair start on. The second pair of its first row and the first
+  // pair of its second row carry sof, and other pairs between the stripe's first and last carry sof, sos, first and
+  // tag bits at random. Bits 15:13 are random on every pair.
+  function automatic void add_stray_flags(int start);
+    int row;
+    int position;
+    logic [15:0] stray;
+    row = 0;
+    position = 0;
+    for (int i = start; i < pair_count; i++) begin
+      stray = 16'(random_word()) & 16'hE000;
+      if (i > start && !pairs[i][43] && !pairs[i - 1][43] && chance(row == 0 ? 50 : 25))
+        stray |= 16'(random_word()) & 16'h07FF;
+      if ((row == 0 && position == 1) || (row == 1 && position == 0)) stray |= 16'h0200;
+      pairs[i][47:32] |= stray;
+      if (pairs[i][48]) begin
+        row++;
+        position = 0;
+      end else begin
+        position++;
+      end
+    end
   endfunction
 
   function automatic void compose_finish();
@@ -1437,9 +1480,11 @@ module murau_vqm_tb;
   function automatic void handle_pair();
     logic [15:0] user;
     int turnaround;
-    user = pairs[pix_next][47:32];
+    user = pair_flags[pix_next];
     pairs_taken++;
-    if (pix_discard && !user[9]) return;
+
+    // After a core reset the input takes a sof on any pair as a frame's start
+    if (pix_discard && !pairs[pix_next][41]) return;
     pix_discard = 0;
     if (blur_hold > 0) begin
       blur_hold_pairs++;
@@ -1511,8 +1556,8 @@ module murau_vqm_tb;
     end
 
     // interior pairs pace the previous-luma stream
-    interior_taken += pair_interior[pix_next];
-    if (!frame_first[pix_frame]) nonfirst_interior_taken += pair_interior[pix_next];
+    interior_taken += pair_interior[pix_next] + pair_padding[pix_next];
+    if (!frame_first[pix_frame]) nonfirst_interior_taken += pair_interior[pix_next] + pair_padding[pix_next];
     check_credits(user);
 
     // end of frame
@@ -1570,6 +1615,8 @@ module murau_vqm_tb;
   // extra samples count as held for the 5 pairs after it.
   function automatic void check_credits(logic [15:0] user);
     int held_extra;
+    int rows;
+    int flush_rows;
     blur_owed += flush_blur_owed;
     prev_owed += flush_prev_owed;
     flush_blur_owed = 0;
@@ -1597,8 +1644,14 @@ module murau_vqm_tb;
     if (prev_owed - prev_taken > INPUT_HELD_MAX + held_extra)
       report_error($sformatf("pair %0d taken with %0d previous-luma samples needed and %0d taken",
                              pix_next, prev_owed, prev_taken));
+
+    // The padding rows of a stripe of fewer than 16 rows complete their windows after its last pair, as the
+    // flush beats do
     if (user[11]) begin
-      flush_blur_owed = 2 * (pair_width[pix_next] - 32);
+      rows = pair_row[pix_next] + 1;
+      flush_rows = 2;
+      if (rows < STRIPE_ROWS_MIN) flush_rows += STRIPE_ROWS_MIN - (rows > 2 ? rows : 2);
+      flush_blur_owed = flush_rows * (pair_width[pix_next] - 32);
       flush_prev_owed = frame_first[pix_frame] ? 0 : flush_blur_owed;
     end
   endfunction
@@ -3183,7 +3236,9 @@ module murau_vqm_tb;
       rst_n_rise_time = $realtime;
       restart_streams(restart, 1);
       pix_stop = pair_count;
-      if (restart < frame_count) reload_config();
+
+      // Load the registers again even after the last frame, since the next pass needs them
+      reload_config();
       last_progress_cycle = core_cycle;
     end
   endtask
@@ -3217,9 +3272,11 @@ module murau_vqm_tb;
     finish_streams();
   endtask
 
-  // Set the row lengths of a broken frame of one stripe, and say whether its last pair has eof
+  // Set the rows and row lengths of a broken frame of one stripe, and say whether its last pair has eof
   function automatic bit broken_variant(int variant);
-    for (int r = 0; r < GEOMETRY_ROWS; r++) broken_row_length[r] = variant == 2 ? 240 : variant == 4 ? 272 : 256;
+    broken_rows = variant == 6 ? 2 : variant == 7 ? 8 : GEOMETRY_ROWS;
+    for (int r = 0; r < GEOMETRY_ROWS; r++)
+      broken_row_length[r] = variant == 2 ? 240 : variant == 4 ? 272 : variant >= 6 ? 64 : 256;
     if (variant == 0) broken_row_length[5] = 240;
     if (variant == 1) broken_row_length[5] = 224;
     if (variant == 2) broken_row_length[5] = 256;
@@ -3228,14 +3285,16 @@ module murau_vqm_tb;
   endfunction
 
   // Each pass is a list of frames: broken frames (B and their variant) and frames of the small case (S, its frame
-  // number and a tag that replaces the case's, unless -1)
+  // number and a tag that replaces the case's, unless -1, or F for the same frame with stray flags)
   function automatic string geometry_plan(int pass);
     case (pass)
       0: return "B0 S0 S1 B0 S2 B1 S0 S1 S2";
       1: return "B2 S0 S1 S2";
       2: return "B3 S0 S1";
       3: return "B4 S0 S1";
-      default: return "B5 S0:2 S1:3";
+      4: return "B5 S0:2 S1:3";
+      5: return "B6 B6 S0 B7 B7 S1";
+      default: return "F0 F1 F2";
     endcase
   endfunction
 
@@ -3245,7 +3304,9 @@ module murau_vqm_tb;
       1: return "a row 16 pairs long in a 240-column stripe, then blurred-luma back-pressure";
       2: return "three consecutive rows 16 pairs longer than the stripe's first row";
       3: return "a stripe of 272 columns";
-      default: return "a frame without eof, so the next sof must start a frame of its own";
+      4: return "a frame without eof, so the next sof must start a frame of its own";
+      5: return "two frames of 2 rows, then two of 8 rows, in 64-column stripes";
+      default: return "sof, sos, first and tags on pairs that do not start a stripe";
     endcase
   endfunction
 
@@ -3257,6 +3318,7 @@ module murau_vqm_tb;
     int number;
     int tag;
     int broken;
+    int start;
     plan = geometry_plan(pass);
     compose_start();
     broken = 0;
@@ -3271,6 +3333,10 @@ module murau_vqm_tb;
       end
       if (kind == "S") begin
         compose_case_frame(number, tag);
+      end else if (kind == "F") begin
+        start = pair_count;
+        compose_case_frame(number, tag);
+        add_stray_flags(start);
       end else if (broken_variant(number)) begin
         compose_broken_frame('hB0 + 4 * pass + broken, 1);
         broken++;
@@ -3289,7 +3355,7 @@ module murau_vqm_tb;
     keep_source();
     load_model();
     pace_strict = 0;
-    for (int pass = 0; pass < 5; pass++) begin
+    for (int pass = 0; pass < 7; pass++) begin
       compose_plan(pass);
       geometry_pass(geometry_title(pass), pass == 1 ? 1 : -1);
     end
