@@ -49,7 +49,7 @@ module vqm_fusion
 
   // registers
   logic                      request;
-  logic                      request_held;
+  logic [1:0]                request_held;
   logic                      window_open;
   logic [1:0]                in_flight;
   logic [8:0]                num_vectors;
@@ -168,15 +168,16 @@ module vqm_fusion
     end
   end
 
-  // Open the window only after the request has held back eof for a full cycle. The pixel input reports a taken eof
-  // pair one cycle after it saw the request low, so that pair is counted first.
+  // Open the window only after the request has held back eof for a full cycle. The pixel input registers the
+  // request and reports a taken eof pair one cycle after it saw the request low, so wait two cycles for that pair
+  // to be counted.
   always_ff @(posedge clk) begin
     if (reset) begin
-      request_held <= 1'b0;
+      request_held <= '0;
       window_open <= 1'b0;
     end else begin
-      request_held <= request;
-      window_open <= request && request_held && in_flight == '0;
+      request_held <= {request_held[0], request};
+      window_open <= request && request_held == 2'b11 && in_flight == '0;
     end
   end
 

@@ -89,6 +89,8 @@ module vqm_pix_in (
   // flow control
   logic [5:0]  blur_credits;
   logic [5:0]  prev_unpromised;
+  logic        eof_held;
+  logic        totals_moved;
 
   // head pair
   logic [9:0]  head_x;
@@ -160,6 +162,18 @@ module vqm_pix_in (
   skid_room: assert property (@(posedge clk) disable iff (rst)
                               !(pin_valid && !skid_pop && skid_count == 3'(SKID_DEPTH)));
 
+  // Register the controls of the far units beside the input, since their wires cross the die. The fusion unit
+  // counts a taken eof pair a cycle later to match.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eof_held <= 1'b0;
+      totals_moved <= 1'b0;
+    end else begin
+      eof_held <= hold_eof;
+      totals_moved <= totals_free;
+    end
+  end
+
   // Decide what moves this cycle
   logic pair_blur;
   logic flush_blur;
@@ -206,14 +220,14 @@ module vqm_pix_in (
     close = 1'b0;
     case (state)
       SEEK: begin
-        take_pair = head_valid && head_sof && totals_free && !coarse_slot;
+        take_pair = head_valid && head_sof && totals_moved && !coarse_slot;
         discard = head_valid && !head_sof;
       end
       STRIPE: begin
         // A stripe that starts with sof starts a new frame, so close the open one as if its last stripe had eof
-        close = head_valid && head_sof && stripe_start && !hold_eof;
-        drop = head_valid && !head_last && column == width_limit && !close;
-        take_pair = head_valid && (!pair_blur || blur_room) && !(eof_pair && hold_eof) && !coarse_slot && !drop
+        close = head_valid && head_sof && stripe_start && !eof_held;
+        drop = head_valid && !head_last && column == width_limit;
+        take_pair = head_valid && (!pair_blur || blur_room) && !(eof_pair && eof_held) && !coarse_slot && !drop
                     && !(head_sof && stripe_start);
       end
       FLUSH: begin
