@@ -105,10 +105,13 @@ uncertainty, so its cells must stand close to the mask-sum registers.
      - While a model commit waits in the core domain, an ``hresetn`` pulse idles the AHB half. A transfer in the first
        cycle after it raises a new request, the old commit's acknowledge completes it, and the new write is lost.
      - high
-     - The AHB half raises a request only while the synchronized acknowledge is low, so it waits for the core half to
-       finish. No core-domain access waits for an evaluation, because the model changes only inside the model window.
-     - run ``reset_ahb`` (hresetn in every cycle of a model commit and a register write, then an access in the first
-       cycle after it)
+     - A request stays high until its acknowledge, whatever ``hresetn`` does, and a new request rises only while the
+       old request and its acknowledge are low, so every acknowledge answers the last request raised. Waiting for a
+       low acknowledge alone did not hold off a new request while the core half had not yet seen the old one fall.
+       No core-domain access waits for an evaluation, because the model changes only inside the model window.
+     - run ``reset_ahb`` (hresetn in every cycle of a register read, a register write and a model commit, then an
+       access in the first cycle after it, at the rated clocks and with ``clk`` at 2,500 ps) and the crossing test
+       with a synchronizer that resolves one edge late (``tests/crossing``)
    * - S2
      - A model load of 1,024 writes spans several frames, so a frame can be scored with 100 new and 156 old vectors, or
        with new scales and an old model.

@@ -156,10 +156,11 @@ Clocks
      - ``shift``
      -
 
-Uncertainty is 30 ps for setup and 8 ps for hold on every clock. Paths between ``core_clk`` and ``ahb_clk`` pass
-only through the register crossing, a four-phase handshake through two-flop synchronizers, and the core reset's own
-synchronizer. They are bounded to one core period with no hold check. In ``shift`` both ports must carry the same
-200 MHz waveform, because the chains pass from the ``hclk`` tree to the ``clk`` tree.
+In ``func`` each clock may run at its rated frequency or slower, in any ratio to the other, and ``hclk`` may stop
+between transfers. Uncertainty is 30 ps for setup and 8 ps for hold on every clock. Paths between ``core_clk`` and
+``ahb_clk`` pass only through the register crossing, a four-phase handshake through two-flop synchronizers, and the
+core reset's own synchronizer. They are bounded to one core period with no hold check. In ``shift`` both ports must
+carry the same 200 MHz waveform, because the chains pass from the ``hclk`` tree to the ``clk`` tree.
 
 The clock trees are inside the block. At the slow corner the top's registers see ``clk`` on average 282.2 ps after
 the pin (``make clock-levels`` on ``signoff-7``). The targets are at most 350 ps of insertion and 80 ps of skew from
@@ -233,13 +234,14 @@ Both resets are active low and may be asserted alone, at any time, in any order.
      - what you must provide
    * - ``rst_n``
      - asserted asynchronously, released through a two-flop synchronizer inside
-     - 8 ns
+     - 8 ns, and at least 5 ``clk`` cycles and 3 ``hclk`` cycles
      - none beyond the low time. No stream port accepts a transfer while the core is in reset, and the AHB slave
        answers ERROR.
    * - ``hresetn``
      - synchronous to ``hclk``, as AHB-Lite requires
      - 2 ``hclk`` cycles
-     - release it on an ``hclk`` edge. The slave takes a transfer in the first cycle after it.
+     - release it on an ``hclk`` edge. The slave takes a transfer in the first cycle after it and answers it once
+       any request that the pulse cut off has finished.
 
 Hold ``scan_en`` low in functional operation. For scan shift, hold it high and clock both ``clk`` and ``hclk`` at
 200 MHz. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, hold 1,334 or 1,335 flops each, end in the

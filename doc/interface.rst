@@ -24,7 +24,7 @@ asynchronous to ``clk``.
    * - ``clk``
      - in
      -
-     - core clock, 1.2 GHz
+     - core clock, 1.2 GHz or slower, in any ratio to ``hclk``
    * - ``rst_n``
      - in
      - async
@@ -80,7 +80,7 @@ asynchronous to ``clk``.
    * - ``hclk``
      - in
      -
-     - AHB clock, 500 MHz
+     - AHB clock, 500 MHz or slower, in any ratio to ``clk``. It may stop between transfers.
    * - ``hresetn``
      - in
      - ``hclk``
@@ -102,12 +102,14 @@ asynchronous to ``clk``.
      - ``clk``, ``hclk``
      - scan chain outputs
 
-Data inputs are sampled by a register at their pins, and every output comes from a register. Three handshake inputs
-also reach logic in the cycle they arrive: ``s_axis_pix_tvalid`` with ``tlast`` and the eos flag (so that the input
-stops at a stripe's end), and ``m_axis_blur_tready``, which reaches only the registers of the blurred-luma output
-stage beside the pins (so that a sample can be sent every cycle). ``s_axis_pix_tready``, ``s_axis_prev_tready``,
-``m_axis_blur_tvalid`` and ``m_score_valid`` are gated low by the core reset after their registers, so they fall at
-the first ``clk`` edge of a reset. Apart from that gate, no combinational path runs from an input to an output.
+Data inputs are sampled by a register at their pins, and every output comes from a register. The pixel input's pin
+register and four-entry skid buffer hold up to five pairs, so each rule of the pixel input below acts up to five pairs
+after the port. Three handshake inputs also reach logic in the cycle they arrive: ``s_axis_pix_tvalid`` with ``tlast``
+and the eos flag (so that the input stops at a stripe's end), and ``m_axis_blur_tready``, which reaches only the
+registers of the blurred-luma output stage beside the pins (so that a sample can be sent every cycle).
+``s_axis_pix_tready``, ``s_axis_prev_tready``, ``m_axis_blur_tvalid`` and ``m_score_valid`` are gated low by the core
+reset after their registers, so they fall at the first ``clk`` edge of a reset. Apart from that gate, no combinational
+path runs from an input to an output.
 
 Pixel stream
 ------------
@@ -160,13 +162,23 @@ Geometry rules:
      -
      - ignored
 
-After a core reset the input discards pairs up to the next pair that has sof set. Flags on any other pair than
+After a core reset the input discards pairs up to the next pair that has sof set. It does the same after a pair
+with eof, so a frame whose first pair lacks sof sends no blurred luma and gets no score. Flags on any other pair than
 the ones above are ignored, and a stream that breaks the geometry rules gives undefined features for that frame
 but never stops the engine.
 
+The input holds every stripe to the width ``W`` of its first row. A shorter row is padded by repeating its last
+pair, and a longer row keeps its first ``W - 1`` pairs and its last pair, which keeps its flags. A first row is
+padded in the same way to a multiple of 16 of at least 64 pairs, and cut in the same way to 256 pairs. A stripe of fewer than 16
+rows repeats its last pair for whole rows up to 16. Each repeated pair counts as a pair, so it gives blurred-luma
+samples and reads previous-luma samples as any pair of its column does. A pair with sof on a stripe's first pair
+always starts a new frame. If the frame before it is still open, because its last stripe ended without eof, that
+frame is closed first and gets one score, of undefined value, with its own tag. Inside a frame, the input reads
+sof only on a stripe's first pair.
+
 Inside a stripe the engine takes on average 256 pairs in every 340 cycles (0.753 pairs a cycle), and at least 750
-pairs in every 1,000 cycles over a stripe when you offer a pair in every cycle. The rest of the cycles go to the
-coarser scales, which share the engine's statistics lane with the pairs. ``s_axis_pix_tready`` then falls for a
+pairs per 1,000 cycles on average over each stripe when you offer a pair in every cycle. The rest of the cycles go to
+the coarser scales, which share the engine's statistics lane with the pairs. ``s_axis_pix_tready`` then falls for a
 few cycles at a time, in bursts that follow the rows of the stripe. Counting the rows of a stripe ``W`` columns wide
 from 0, row ``r`` brings:
 
@@ -175,10 +187,10 @@ from 0, row ``r`` brings:
 - ``W/8`` more when ``r`` is 6 mod 8 and at least 14.
 
 A row's coarse cycles may come later, in a following row or in the turnaround, but never before the row. From a
-stripe's first pair (from its second row in a frame's first stripe), the cycles in which ``s_axis_pix_tvalid`` is
-high and ``s_axis_pix_tready`` low never exceed the coarse cycles of the rows taken so far by more than 4, as long
-as ``s_axis_prev`` keeps its samples coming, ``m_axis_blur_tready`` stays high and none of the conditions below
-holds.
+stripe's first pair (from its second row in a frame's first stripe), the cycles in which ``s_axis_pix_tvalid`` is high
+and ``s_axis_pix_tready`` low never exceed the coarse cycles of the rows begun so far (a row counts from its first
+pair) by more than 4, as long as ``s_axis_prev`` keeps its samples coming, ``m_axis_blur_tready`` stays high and none
+of the conditions below holds.
 
 Between the last pair of a stripe (eos) and the first pair of the next one, ``s_axis_pix_tready`` stays low for at
 most 2,048 cycles, while the filters flush the stripe's bottom rows at all four scales. For a 256-column stripe,
@@ -225,10 +237,13 @@ At other times they are undefined while ``m_axis_blur_tvalid`` is low.
 Score out
 ---------
 
-One score is sent for every frame, in frame order, as ``m_score_data = {tag, score}``. ``m_score_valid`` rises at
-most 1,550 cycles after the last of the frame's six feature totals settles, while ``m_score_ready`` is high.
-``m_score_data`` holds while ``m_score_valid`` is high and ``m_score_ready`` is low. While a score waits, the next
-frame's evaluation waits, and the pixel input stops at the start of the frame after that.
+One score is sent for every frame, in frame order, as ``m_score_data = {tag, score}``. For a frame whose totals did
+not wait (see `Registers`_), ``m_score_valid`` rises at most 1,550 cycles after the last of the frame's six feature
+totals settles. With ``m_score_ready`` high, totals never wait. With ``m_axis_blur_tready`` high, the last total of a
+frame settles at most 2,100 cycles after its pair with eof is taken, as long as ``s_axis_prev`` keeps its samples
+coming and the pair is not held for the model window. ``m_score_data`` holds while ``m_score_valid`` is high and
+``m_score_ready`` is low. While a score waits, the next frame's evaluation waits, and the pixel input stops at the
+start of the frame after that.
 
 AHB-Lite slave
 --------------
@@ -303,7 +318,8 @@ Registers
      - ``NUM_VECTORS``
      - RW, W
      - 0
-     - [8:0] number of support vectors used, 0 to 256. The field reads back as written, and a value above 256 is used as 256.
+     - [8:0] number of support vectors used, 0 to 256. The field reads back as written, and a value above 256 is used
+       as 256.
    * - 0x010
      - ``BIAS``
      - RW, W
@@ -357,17 +373,20 @@ Registers
      -
      - word ``w`` (0 to 3) of support vector ``j`` (0 to 255)
 
-Each ``TOTAL[i]`` holds the last frame's total of its feature from the cycle in which it settles until the same
-total of the next frame settles, so read them after ``m_score_valid`` and before the next frame ends. Other
-addresses below 0x1000 read as zero and ignore writes. Unused upper bits read as zero; ``SCALE`` and
-``OFFSET`` read back sign-extended.
+Each ``TOTAL[i]`` holds the last frame's total of its feature from the cycle in which it settles until the same total
+of the next frame settles, so read them after ``m_score_valid`` and before the next frame ends. A total that settles
+while the previous frame's evaluation runs or its score waits moves to the fusion side, and appears in ``TOTAL[i]``,
+once that score has been sent. It counts as settling then, and the frame's ``LATENCY`` is then at most 6 n + 17 cycles
+for n support vectors used (1,553 for 256). Other addresses below 0x1000 read as zero and ignore writes. Unused upper
+bits read as zero; ``SCALE`` and ``OFFSET`` read back sign-extended.
 
 Features are numbered 0 to 3 for the information-fidelity ratio at scales 0 to 3, 4 for detail loss and 5 for
 motion. A support vector is 128 bits: six signed 16-bit centres ``c[0]`` to ``c[5]`` (Q3.12) and a signed 32-bit
 weight ``alpha``. Word 0 holds ``{c[1], c[0]}``, word 1 ``{c[3], c[2]}``, word 2 ``{c[5], c[4]}`` and word 3
 ``alpha``. Writes of words 0 to 2 go to a staging register, and a write of word 3 stores the whole vector, from
 the staging register and the written word, in the model memory. A read returns the stored word, not the staging
-register.
+register. The staging register is not reset, so after a core reset you can open the window again and repeat a cut
+write of word 3 alone.
 
 Loading a model
 ---------------
@@ -375,9 +394,12 @@ Loading a model
 The model memory, ``NUM_VECTORS``, ``BIAS``, ``SCALE`` and ``OFFSET`` change only while the model window is open,
 so every score comes from one complete model. To load a model:
 
-1. Write ``WINDOW.REQUEST = 1``. From then on the pixel input holds back the next pair with eof.
+1. Write ``WINDOW.REQUEST = 1``. From then on the pixel input holds back the next pair with eof. A pair with eof
+   that the port takes after this write has ended is held behind the pins, and its frame is scored with the model
+   loaded in the window. The window may open while such a pair waits.
 2. Poll ``STATUS`` until ``WINDOW_OPEN`` is 1. It opens once every frame whose eof pair was taken has sent its
-   score.
+   score. ``WINDOW_OPEN`` rises 2 ``clk`` cycles after the last such score is sent, or 3 ``clk`` cycles after the
+   write when no frame waits.
 3. Write the support vectors (four words each, word 3 last), ``NUM_VECTORS``, ``BIAS``, ``SCALE`` and ``OFFSET``.
 4. Write ``WINDOW.REQUEST = 0``. The window closes and the pixel input goes on.
 
@@ -393,14 +415,15 @@ frozen design's scores, 0 masks nothing and 255 raises the threshold almost eigh
 ECO design only. The frozen design reads them as zero, so you can tell the two designs apart by reading
 ``MASK[0]`` after a reset.
 
-You can write the coefficients at any time, with the model window open or closed. They are not W registers, so a
-write ends with ERROR only when a core reset meets it. A read returns the value last written. The engine uses the values that the registers hold when a frame's
-first pair reaches the detail-loss unit, for the whole frame, so a write during a frame applies from the next frame.
-To change the coefficients of a frame, write them before you offer its pair with sof. At the ports:
+You can write the coefficients at any time, with the model window open or closed. They are not W registers, so a write
+ends with ERROR only when a core reset meets it. A read returns the value last written. The engine uses the values
+that the registers hold when a frame's first pair reaches the detail-loss unit, for the whole frame, so a write during
+a frame applies from the next frame. To change the coefficients of a frame, write them before you offer its pair with
+sof. At the ports:
 
 - A write that has ended before you offer the frame's pair with sof applies to that frame.
-- A write that the slave takes after the frame's sixth pair has been accepted applies from the next frame. The pin
-  register and the skid buffer hold at most five pairs, so the frame's first pair is inside by then.
+- A write that the slave takes after the frame's sixth pair has been accepted applies from the next frame, since
+  the frame's first pair is inside by then.
 - A write between these two points may apply to either frame.
 
 A core reset (``rst_n``) returns every coefficient to 32, and a write that it cuts off is not performed after
@@ -421,15 +444,19 @@ Both resets are active low, and either one can be asserted alone, at any time.
      - minimum low time
      - effect
    * - ``rst_n``
-     - 8 ns
+     - 8 ns, and at least 5 ``clk`` cycles and 3 ``hclk`` cycles
      - Clears the whole core domain: frames in progress are dropped without a score, both stream FIFOs are
        emptied, totals are cleared and every register returns to its reset value. The model memory keeps its
        contents. ``s_axis_pix_tready``, ``s_axis_prev_tready``, ``m_axis_blur_tvalid`` and ``m_score_valid`` are
        low from the first ``clk`` edge after ``rst_n`` falls until the reset has been released. The AHB slave
        answers every transfer with ERROR while the core domain is in reset, and ends a transfer that waits for it
-       with ERROR. After the reset the pixel input takes and discards pairs up to the next pair with sof.
+       with ERROR. A transfer taken up to 3 ``clk`` cycles and 3 ``hclk`` cycles after ``rst_n`` rises may still end
+       with ERROR. After the reset the pixel input takes and discards pairs up to the next pair with sof. Reset the
+       previous-luma source with ``rst_n``. A sample that it offers across the reset is taken as the first sample of
+       the next frame that reads one.
    * - ``hresetn``
      - 2 ``hclk`` cycles
      - Clears the AHB half of the register crossing. The core domain and the streams go on undisturbed. A transfer
        cut off by ``hresetn`` may or may not have been done. The slave takes a transfer in the first cycle after
        ``hresetn`` rises, and holds it with ``hreadyout`` low until the core half has finished any earlier request.
+       The transfer then gets its own answer, after a pulse of any length and at any ratio of the clocks.

@@ -77,6 +77,39 @@ Counting scale-0 rows ``r`` of a stripe from 0, row ``r`` therefore brings:
 
 A beat that a row brings can come late, in a later row or in the turnaround, but never earlier.
 
+With the source always valid and the sinks always ready, the lane takes every beat of a stripe, one a cycle, from the
+stripe's first pair to the next stripe's first pair, and idles for 40 cycles. It idles 9 cycles after the last flush
+beat of each of scales 0 to 2 (`Stripe turnaround`_), until that scale's last window mean has left the lane and the
+next scale's flush starts, and 13 cycles after the last flush beat of scale 3, until the next stripe's first pair
+reaches the lane. For a frame of 2,160 rows the cycles of a stripe are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - cycles of a stripe
+     - ``W = 256``
+     - ``W = 64``
+   * - pairs and coarse pixels, ``H (W + W/4 + W/16 + W/64)``
+     - 734,400
+     - 183,600
+   * - flush beats, ``2 + 2 W_s`` at each scale
+     - 968
+     - 248
+   * - idle lane cycles
+     - 40
+     - 40
+   * - total
+     - 735,408
+     - 183,888
+
+A 3840 x 2160 frame (17 stripes of 256 columns and one of 64) therefore takes 17 x 735,408 + 183,888 = 12,685,824
+cycles from its first pair to the next frame's first pair, within the frame budget of 13,333,333 cycles. A frame
+that follows another takes 17 cycles more, because its pair with sof waits for the previous frame's last total to
+settle and move. With the turnaround of 1,236 cycles that the workload run measures, a full-height 256-column stripe
+takes its 552,960 pairs in 735,408 - 1,236 + 1 = 734,173 cycles from its first pair to its last, 753 pairs per
+1,000 cycles.
+
 Lane schedule
 ^^^^^^^^^^^^^
 
@@ -330,10 +363,14 @@ The totals unit keeps one numerator and one denominator, 40 bits each, for each 
      - sum of ``|blur - prev|`` / number of interior pixels
 
 Each 40-bit total is kept as a 20-bit low half, which takes the terms, and a 20-bit high half, which takes the low
-half's carry one cycle later. A total settles one cycle after its last term of the frame reaches the totals unit,
-once that carry is in the high half. The six totals of a frame move
-together to the fusion unit's side of the double buffer as each settles, and the accumulating side is cleared for
-the next frame. No overflow occurs for frames of up to 2\ :sup:`23` interior pixels.
+half's carry one cycle later. The unit registers every term and every settle pulse at its inputs, and each source sends
+its settle pulse in the cycle after its last term of the frame. A total settles one cycle after the unit has registered
+that term, once its carry is in the high half. Each total moves to the fusion unit's side of the double buffer as it
+settles, and its accumulating side is cleared for the next frame. While the fusion side still holds the previous frame
+(its evaluation runs or its score waits), the totals that settle stay on the accumulating side, and they move together
+in the cycle after that score has been sent. They count as settling in the cycle in which the score is sent, and a total
+that settles later moves as it settles. No term can reach a waiting total, because the next frame's pair with sof waits
+until every total has moved (`Flow control`_). No overflow occurs for frames of up to 2\ :sup:`23` interior pixels.
 
 Fusion
 ------
@@ -383,6 +420,13 @@ sum, exp2, the weight product and sum, the bias and the output register) takes a
 ``m_score_valid`` rises at most 1,548 cycles after the last total settles, against the 1,550 allowed. The model
 word for a vector is read from the model memory ahead of its first cycle, so the loop never waits for the memory.
 
+Totals that waited on the accumulating side (`Totals`_) reach the fusion side together, and the formation pipeline
+takes them in six consecutive cycles, so 7 cycles pass between their settling and the loop's first cycle.
+``m_score_valid`` then rises at most ``6 * NUM_VECTORS + 17`` cycles after they settle (1,553 for 256 vectors). With
+``m_score_ready`` high, totals never wait. A score is then sent at most 1,548 cycles after its frame's last total
+settles, and the next frame's first total settles more than 4,096 cycles after that, because the next frame's pair
+with sof waits until that total has moved, and a frame has at least 64 x 64 pairs, taken at most one a cycle.
+
 The fusion unit copies ``NUM_VECTORS``, ``BIAS``, ``SCALE`` and ``OFFSET`` at the start of each evaluation. Since
 these and the model memory change only while the model window is open, and the window opens only when no frame is
 between its eof pair and its score, every score uses one complete model.
@@ -403,9 +447,26 @@ all back-pressure. The pixel input takes a pair or a flush beat only in a slot t
   earlier beat. ``s_axis_prev_tready`` is high only while the frame is not a first frame, the FIFO has room, and
   fewer samples have been taken for the frame than interior pairs have been taken at the input.
 - Frame start: a pair with sof waits until the totals of the previous frame have moved to the fusion side.
-- Model window: a pair with eof waits while ``WINDOW.REQUEST`` is set.
+- Model window: a pair with eof waits while ``WINDOW.REQUEST`` is set, from the cycle after it is written, because
+  the pixel input registers the fusion unit's hold beside it.
 - Stripe turnaround: after the pair with eos, the input stops until it has sent its scale-0 flush beats, the lane
   has finished scales 1 to 3, and the detail-loss unit has finished the stripe's last rows at every level.
+
+The pixel input also holds every stripe to the geometry that its first row sets. The lane ends each row at its own
+length and returns a blurred-luma credit for each window that it completes, so a row of another length would move
+the credit count, and the previous-luma count with it, for good. The first row is padded to a multiple of 16 of at
+least 64 pairs by repeating its last pair, and a first row longer than 256 pairs keeps its first 255 pairs and its
+last. Every later row of the stripe is padded or cut to the first row's width in the same way. A stripe
+of fewer than 16 rows repeats its last pair for whole rows up to 16, because the coarse scales of a shorter stripe do
+not all reach a last window. A repeated pair counts as a pair in every rule above. The pair with ``tlast`` keeps its
+flags, so every row, stripe and frame still ends with its own last pair.
+
+A pair with sof on a stripe's first pair always starts a frame. When the frame before it is still open, because its
+last stripe ended without eof, the pixel input closes that frame before it takes the pair. The close waits while
+``WINDOW.REQUEST`` is set and counts as an eof for the model window. The totals unit then settles the frame's
+detail-loss and motion totals, and the pyramid settles each fidelity scale after its own count, as for a last
+window (`Stripe turnaround`_). The closed frame is scored with its own tag and undefined features. Inside a frame,
+the pixel input reads sof only on a stripe's first pair.
 
 ``s_axis_pix_tready`` is registered. It is high when the skid buffer will still have room for the pair in the pin
 register and for one more, so a stall of the lane slot reaches the pins two cycles later, and the skid buffer
@@ -472,10 +533,22 @@ scales adds the lane's latency to its last window mean. The turnaround, from the
 of the next stripe, is therefore about 1,240 cycles. The testbench's workload run measures 1,236, within the
 2,048 cycles that the frame budget allows.
 
-The next stripe starts when the lane's last scale-3 window has left it and the detail-loss unit has sent the
-stripe's last term. The fidelity terms of the last windows are still in the lane's pipeline then. For a frame's
-last stripe the pyramid marks each scale as settled a few cycles after its last fidelity term has left the lane,
-22 cycles after it registered the scale's last window mean.
+The next stripe starts when the lane's last scale-3 window has left it and the detail-loss unit has sent the stripe's
+last term. The fidelity terms of the last windows are still in the lane's pipeline then. Fidelity terms come only from
+interior windows, so the last term of scale ``s`` comes from a window mean that left the lane ``(16 >> s) + 2`` beats
+ahead of the scale's last one (the last row's right apron and the two beats that finish the row). For a frame's last
+stripe the pyramid sends each scale's settle pulse in the cycle after that term arrives at the totals unit's inputs,
+``LANE_VIF_LATENCY - LANE_MU_LATENCY - (16 >> s) - 2`` cycles after its count starts (2, 10, 14 and 16 cycles for scales
+0 to 3), and the total settles one cycle after the pulse. When the flush waits between those beats, the term comes
+earlier and the pulse still follows it. For scale 3 the pulse comes 18 cycles after the pyramid registered the scale's
+last window mean. The pixel input ends the turnaround 2 cycles after that register, or later if the detail-loss unit
+finishes last, and the pins can take the next stripe's first pair one cycle later. The scale-3 total, the last of a
+frame, therefore settles at most 16 cycles after the turnaround has ended at the pins. Since the turnaround takes at
+most 2,048 cycles, a frame's last total settles at most 2,048 + 16 = 2,064 cycles after the pins take its pair with eof,
+within the 2,100 cycles that the interface guide gives. This holds while ``m_axis_blur_tready`` is high, the
+previous-luma samples keep coming, the pair with eof is not held for the model window and the totals do not wait. With
+the workload run's turnaround (1,236 cycles) and ``LATENCY`` (1,547 cycles with 256 vectors), the score of a frame that
+ends in a 256-column stripe is computed to come 1,236 + 16 + 1,547 = 2,799 cycles after its pair with eof.
 
 Unit boundaries
 ---------------
@@ -501,12 +574,14 @@ register in ``vqm_pyramid``. The pixel bus to the detail-loss unit is:
    * - ``px_first_row``
      - the pair is in the stripe's first row
    * - ``px_last_col``
-     - last pair of its row (tlast)
+     - last pair of its row, at the width of the stripe's first row (`Flow control`_)
    * - ``px_eos``, ``px_eof``
      - last pair of the stripe, of the frame
 
-The detail-loss unit answers with ``dlm_flush_done``, a one-cycle pulse after the last term of a stripe has been
-sent, and ``dlm_frame_done`` in the same cycle when that stripe ended a frame.
+The pixel input also sends ``frame_start`` with a frame's first pair, to the totals unit and the temporal unit, and
+``frame_close``, a one-cycle pulse, when it closes a frame whose last stripe had no eof, to the totals unit and the
+pyramid. The detail-loss unit answers with ``dlm_flush_done``, a one-cycle pulse after the last term of a stripe has
+been sent, and ``dlm_frame_done`` in the same cycle when that stripe ended a frame.
 
 Lane beats
 ^^^^^^^^^^
@@ -670,9 +745,10 @@ other flop has a synchronous reset from one of them or no reset (data registers)
 
 ``hresetn`` is already synchronous to ``hclk`` and is the AHB logic's synchronous reset directly.
 
-The minimum low time of ``rst_n`` is 8 ns. It covers the synchronizer, the two reset registers and one more
-``clk`` edge (5 cycles, 4.2 ns), and it lets the AHB half see the core reset through its own two-flop
-synchronizer with one ``hclk`` edge to spare (3 cycles, 6 ns). The minimum low time of ``hresetn`` is 2 ``hclk``
+The minimum low time of ``rst_n`` is 8 ns, and at least 5 ``clk`` cycles and 3 ``hclk`` cycles when a clock runs
+slower than its rated frequency. It covers the synchronizer, the two reset registers and one more ``clk`` edge
+(5 cycles, 4.2 ns at 1.2 GHz), and it lets the AHB half see the core reset through its own two-flop synchronizer
+with one ``hclk`` edge to spare (3 cycles, 6 ns at 500 MHz). The minimum low time of ``hresetn`` is 2 ``hclk``
 cycles, one edge to clear the AHB half and one to spare.
 
 Clock gating is architectural: one ``vqm_clock_gate`` for each unit and pipeline group, whose enable is the OR of
@@ -684,11 +760,16 @@ Register crossing
 ^^^^^^^^^^^^^^^^^
 
 The AHB half takes a transfer, holds its address and write data in registers that have no reset, and raises a
-request through a four-phase handshake (request and acknowledge, each through a two-flop ``vqm_sync``). It raises
-the request only while the synchronized acknowledge is low, so after an ``hresetn`` pulse it first waits for the
-core half to finish any earlier request. The core half performs the access on the register bus when it sees the
-request, raises the acknowledge with the read data and error flag, and lowers it when the request falls. Each half
-returns to idle under its own reset. A synchronized copy of the core reset makes the AHB half answer ERROR while the
+request through a four-phase handshake (request and acknowledge, each through a two-flop ``vqm_sync``). A request
+stays high until its acknowledge is seen, whatever ``hresetn`` does, and a new request rises only while the old
+request and the synchronized acknowledge are both low. An ``hresetn`` pulse clears only the bus side and the
+transfer's claim on the answer. The core half therefore sees every request fall after its access, and each
+acknowledge answers the last request raised. After an ``hresetn`` pulse of any length, at any ratio of the two
+clocks, the first transfer waits with ``hreadyout`` low until the earlier request has finished, and then gets its
+own answer. The core half performs the access on the register bus when it sees the request, raises the
+acknowledge with the read data and error flag, and lowers it when the request falls. Only the core reset ends a
+request early, while the core half is itself in reset, and after that reset the core half acts only on a request
+that it has seen low. A synchronized copy of the core reset makes the AHB half answer ERROR while the
 core domain is in reset, and end a waiting transfer with ERROR. No access in the core domain waits for an
 evaluation, so the core half always finishes within a few cycles.
 
@@ -872,12 +953,13 @@ The design has full scan in eight chains of scan flops (``SDFH``), balanced with
 placement. The lane carries eight segments between ``scan_in[7:0]`` and ``scan_out[7:0]`` (569 or 570 flops each in
 the two-lane trial's first placement). The top's RTL chains ``scan_in[i]`` through segment ``i`` of ``u_lane`` to
 ``scan_out[i]``, and the stitching keeps the lane first: each chain runs from ``scan_in[i]`` through the lane's
-segment, then through the top's own flops of one clock tree after the other, to ``scan_out[i]``. The AHB clock's
-flops come first and the core clock's last, so every chain ends in the core domain, where ``scan_out`` is timed.
-The one chain that holds the AHB flops passes from the lane to them without a latch, since the ``hclk`` tree clocks
-them long before the lane's registers, and from them to the core flops through a lockup latch clocked by ``hclk``.
-In the layout of run top-route-5 the chains hold 1,334 or 1,335 flops. No chain ends on the first stage of a synchronizer. Spare flops are not scan flops and stand on no chain. The kit's scan flops have only an inverted output, so the chains invert. Scan
-shift runs at 200 MHz with ``scan_en`` high, and every clock gate's test enable is ``scan_en``.
+segment, then through the top's own flops of one clock tree after the other, to ``scan_out[i]``. The AHB clock's flops
+come first and the core clock's last, so every chain ends in the core domain, where ``scan_out`` is timed. The one
+chain that holds the AHB flops passes from the lane to them without a latch, since the ``hclk`` tree clocks them long
+before the lane's registers, and from them to the core flops through a lockup latch clocked by ``hclk``. In the layout
+of run top-route-5 the chains hold 1,334 or 1,335 flops. No chain ends on the first stage of a synchronizer. Spare
+flops are not scan flops and stand on no chain. The kit's scan flops have only an inverted output, so the chains
+invert. Scan shift runs at 200 MHz with ``scan_en`` high, and every clock gate's test enable is ``scan_en``.
 
 Clock tree
 ----------
@@ -982,11 +1064,11 @@ The lane's routed tree of run lane-route-6 (SLVT cells, the tree below) gives:
      - 71, 32, 17, 6
      - 24.7, 35.9, 48.0, 58.6
 
-The port's own driver adds about 10 ps. The trees of lane-route-5 and top-route-4 placed the lane's registers 10 to 12 stages below its pin
-(347 ps), because the tree builder stacked a tree to the gates on a tree below each gate and balanced the groups
-with chains of BUFx4f. A stage costs 26 to 37 ps wherever its net spans less than 80 um, so the insertion is set
-by the number of stages and by the few nets that cross a level. SLVT clock cells take about 15% off each stage
-(the lane's mean fell from 246 to 210 ps at the clock-tree stage, estimated wires).
+The port's own driver adds about 10 ps. The trees of lane-route-5 and top-route-4 placed the lane's registers 10 to 12
+stages below its pin (347 ps), because the tree builder stacked a tree to the gates on a tree below each gate and
+balanced the groups with chains of BUFx4f. A stage costs 26 to 37 ps wherever its net spans less than 80 um, so the
+insertion is set by the number of stages and by the few nets that cross a level. SLVT clock cells take about 15% off
+each stage (the lane's mean fell from 246 to 210 ps at the clock-tree stage, estimated wires).
 
 Budget
 ^^^^^^
@@ -1083,13 +1165,13 @@ the AHB clock's small tree to the tree builder:
    BUFx2 and HB1xp67 to HB4xp67 (17 to 70 ps, measured on estimated wires) for what it lacks, and swapped once for
    what it then measures. No group gets more than one.
 
-All clock cells are SLVT, and each is placed at least 3 um (one M5 strap pitch and a little more) from the ends
-of its row. A row that ends at a macro's halo is fed from its last M5 strap only, so a clock cell beyond that strap
-draws its current along a dead-end rail, where the lane's worst static drop sat in run lane-route-6. The lane's root stands beside its pin at the middle of its south edge. The top's root
-stands beside the clock pin and drives a feed buffer for the lane's pin and a hub, both in the channel under that
-pin. The hub drives a branch buffer at the middle of each band's sinks, and below each branch the band's tree
-follows steps 2 to 5. Each band's branch is delayed by one cell for what its median group lacks against the lane's
-registers, and each group then by one trim cell.
+All clock cells are SLVT, and each is placed at least 3 um (one M5 strap pitch and a little more) from the ends of its
+row. A row that ends at a macro's halo is fed from its last M5 strap only, so a clock cell beyond that strap draws its
+current along a dead-end rail, where the lane's worst static drop sat in run lane-route-6. The lane's root stands
+beside its pin at the middle of its south edge. The top's root stands beside the clock pin and drives a feed buffer
+for the lane's pin and a hub, both in the channel under that pin. The hub drives a branch buffer at the middle of each
+band's sinks, and below each branch the band's tree follows steps 2 to 5. Each band's branch is delayed by one cell
+for what its median group lacks against the lane's registers, and each group then by one trim cell.
 
 At the clock-tree stage of the lane (wires estimated on M6, run lane-cts-2) this gave 200 gate-stage cells, 535
 leaves and 63 tap buffers. Before trimming the groups' means spread from 168 to 239 ps; after, from 211 to 241 ps,
@@ -1181,6 +1263,32 @@ names that reason. Changes since the freeze:
      - runs/top-route-4.rst: setup missed by 29.4 ps on paths from ``m_axis_blur_tready``, through its 430 ps input
        budget, to the FIFO's clock-gate enables at the east edge and across the die to the temporal unit's credit
        register
+   * - the AHB half holds a request until its acknowledge, whatever ``hresetn`` does, and raises a new one only
+       while the old request and its acknowledge are low (`Register crossing`_)
+     - runs ``reset_ahb`` (clk at 2.5 ns: a read in the first cycle after an ``hresetn`` pulse ended OKAY with the
+       cut commit's answer) and ``tests/crossing`` (rated clocks, a synchronizer one edge late: 4 of 12 seeds
+       failed) on commit b395ddd
+   * - the pixel input holds every row to the first row's width, the first row to a multiple of 16 from 64 to 256
+       (`Flow control`_)
+     - run ``edge``, geometry passes 1 to 4 on commit b395ddd: a row 16 or 32 pairs short stopped the input for
+       good, a long row overran the blurred-luma FIFO in a later frame, and a 272-column stripe stopped the engine
+       after its eof pair
+   * - the pixel input holds a stripe of fewer than 16 rows to 16 rows
+     - run ``edge``, geometry pass 6 on commit b395ddd: two consecutive frames of one stripe of 8 rows or fewer
+       stopped the engine for good
+   * - a pair with sof on a stripe's first pair closes a frame still open and starts a new one; the pixel input
+       sends ``frame_close`` to the totals unit and the pyramid (`Pixel beats`_)
+     - run ``edge``, geometry pass 5 on commit b395ddd: after a frame without eof, the next frame got no score of
+       its own and its sums went to the frame before
+   * - each fidelity scale settles in the cycle after its last term reaches the totals unit, 6 to 20 cycles
+       earlier than before (`Stripe turnaround`_)
+     - the specification's Totals section says that a total settles one cycle after its last term, and the
+       pyramid's settle pulse came 7 cycles after the last scale-3 term, so counted from that term the score came
+       1,553 cycles later with 256 vectors
+   * - the pixel input registers the fusion unit's ``hold_eof`` and the totals unit's ``totals_free`` beside it, and
+       the fusion unit opens the model window one cycle later to count an eof pair taken under the old hold
+     - run ``top-route-6``: at global route, setup missed by 25.3 ps on paths from ``hold_eof`` and from the totals'
+       open flags, across the die, into the pixel input's take logic, which the row and frame rules had deepened
 
 
 Late change: masking coefficients
@@ -1218,13 +1326,11 @@ Registers and frames
 
 The detail-loss unit keeps two copies of each coefficient. The written copy is the register that a write changes
 and a read returns. The copy in use is the one that the masking step reads. It is loaded from the written copy when
-a frame's first pair enters the unit, that is on ``px_valid`` for the first pair after a core reset or after a
-pair with eof. Every position of the frame then uses the loaded values. No position of the previous frame is
+a frame's first pair enters the unit, which the pixel input marks with ``frame_start`` in the cycle of that pair's
+``px_valid``. Every position of the frame then uses the loaded values. No position of the previous frame is
 still in the unit at that moment, because the pixel input stops at each stripe's end until the unit has sent the
 stripe's last term (`Stripe turnaround`_). A write that the register bus performs in the same cycle as the load
-changes only the written copy, so it applies from the next frame. The unit has no sof flag and finds a frame's
-first pair from the eof of the frame before it. After a frame that breaks the geometry rules and has no pair with
-eof, the next frame may therefore still use the coefficients of the frame before.
+changes only the written copy, so it applies from the next frame.
 
 A core reset returns the written copies to 32. The copies in use have no reset, because the first pair after a
 reset always loads them before any position reads them. A core reset also keeps a write that it cut off from being
