@@ -167,14 +167,13 @@ with eof, so a frame whose first pair lacks sof sends no blurred luma and gets n
 the ones above are ignored, and a stream that breaks the geometry rules gives undefined features for that frame
 but never stops the engine.
 
-The input holds every stripe to the width ``W`` of its first row. A shorter row is padded by repeating its last
-pair, and a longer row keeps its first ``W - 1`` pairs and its last pair, which keeps its flags. A first row is
-padded in the same way to a multiple of 16 of at least 64 pairs, and cut in the same way to 256 pairs. A stripe of fewer than 16
-rows repeats its last pair for whole rows up to 16. Each repeated pair counts as a pair, so it gives blurred-luma
-samples and reads previous-luma samples as any pair of its column does. A pair with sof on a stripe's first pair
-always starts a new frame. If the frame before it is still open, because its last stripe ended without eof, that
-frame is closed first and gets one score, of undefined value, with its own tag. Inside a frame, the input reads
-sof only on a stripe's first pair.
+The input holds every stripe to the width ``W`` of its first row. A shorter row is padded by repeating its last pair,
+and a longer row keeps its first ``W - 1`` pairs and its last pair, which keeps its flags. A first row is padded in the
+same way to a multiple of 16 of at least 64 pairs, and cut in the same way to 256 pairs. A stripe of fewer than 16 rows
+repeats its last pair for whole rows up to 16. Each repeated pair counts as a pair, so it gives blurred-luma samples and
+reads previous-luma samples as any pair of its column does. A pair with sof on a stripe's first pair always starts a new
+frame. If the frame before it is still open, because its last stripe ended without eof, that frame is closed first and
+gets one score, of undefined value, with its own tag. Inside a frame, the input reads sof only on a stripe's first pair.
 
 Inside a stripe the engine takes on average 256 pairs in every 340 cycles (0.753 pairs a cycle), and at least 750
 pairs per 1,000 cycles on average over each stripe when you offer a pair in every cycle. The rest of the cycles go to

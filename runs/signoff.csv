@@ -44,7 +44,7 @@ vqm_lane,excepted_endpoints,0
 vqm_lane,exceptions,2
 vqm_lane,hold_slack_ns,0.012113
 vqm_lane,period_ns,0.833
-vqm_lane,power_mw,63.8768
+vqm_lane,power_mw,63.8806
 vqm_lane,setup_slack_ns,0.023422
 vqm_lane,synth_cells,32776
 vqm_lane,timed_endpoints,20922
