@@ -127,14 +127,18 @@ $(BUILD)/%/11_detail_route.odb: $(BUILD)/%/10_global_route.odb $(BUILD)/stamps/%
 $(BUILD)/stamps/%/timing_eco: FORCE
 	@$(call STAMP,flow/timing_eco.tcl flow/timing_eco_apply.tcl flow/eco.tcl flow/extract.tcl $(call LEVEL_FILES,$*))
 
-# Setup and slew are fixed and routed first, then hold on the wires extracted again
+# Setup and slew are fixed and routed first, then hold on the wires extracted again, twice. The hold buffers'
+# own nets are timed without wires, so the second hold pass checks them on their routed wires.
 $(BUILD)/%/12_timing_eco.odb: $(BUILD)/%/11_detail_route.odb $(BUILD)/stamps/%/timing_eco
 	PASS=setup START=11_detail_route $(call STEP,$*,flow/timing_eco.tcl,12_timing_eco_setup)
 	PASS=setup START=11_detail_route OUTPUT=12_timing_eco_setup \
 	  $(call STEP,$*,flow/timing_eco_apply.tcl,12_timing_eco_setup_apply)
 	PASS=hold START=12_timing_eco_setup $(call STEP,$*,flow/timing_eco.tcl,12_timing_eco_hold)
-	PASS=hold START=12_timing_eco_setup OUTPUT=12_timing_eco \
+	PASS=hold START=12_timing_eco_setup OUTPUT=12_timing_eco_hold_first \
 	  $(call STEP,$*,flow/timing_eco_apply.tcl,12_timing_eco_hold_apply)
+	PASS=hold START=12_timing_eco_hold_first $(call STEP,$*,flow/timing_eco.tcl,12_timing_eco_hold_second)
+	PASS=hold START=12_timing_eco_hold_first OUTPUT=12_timing_eco \
+	  $(call STEP,$*,flow/timing_eco_apply.tcl,12_timing_eco_hold_second_apply)
 
 # The final stage starts from the timing stage on the routed layout
 define FINAL_RULES
