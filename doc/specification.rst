@@ -1195,6 +1195,9 @@ fixes what remains on the extracted wires, in this order:
 Setup and slew are fixed in a first pass and hold in a second, each on its own extraction. A slew buffer splits
 a net and speeds up the paths behind it, while the repair still times the driver's part with the whole net's
 extracted wires. In one pass the lane's hold read 11 ps where the routed layout had 0.2 ps (run lane-hold-1).
+A third pass repeats the hold repair on a new extraction, because the second pass times its own buffers' nets
+without wires: on the mended top their routed wires left hold at -2.8 ps on one memory input (run signoff-9).
+A level whose hold already meets the 5 ps margin gets no change from it.
 
 Each pass lists its edits as netlist changes and makes them again on the routed database, which no extraction
 has touched. Every existing cell is locked, the new and resized cells are legalized around them, the nets of

@@ -719,6 +719,42 @@ only. The records beside this file give the cause and the fix.
      - 0
      - 38,823
      - 5,803
+   * - ``top-route-6``
+     - mended top, global route; stopped in detailed route (cross-die paths into the pixel input)
+     - -25.3
+     - -0.1
+     - +1.0
+     - 0
+     - not routed
+     - 36,497
+     - 5,506
+   * - ``signoff-9`` lane
+     - lane rebuilt from an empty folder: SIGNOFF PASS, 27 checks
+     - +23.4
+     - 0
+     - +12.1
+     - 0
+     - 0
+     -
+     - 5,337
+   * - ``signoff-9`` top
+     - mended top with the second hold pass: every check passes but ``levels`` (the lane's report predated the RTL)
+     - +4.3
+     - 0
+     - +3.2
+     - 0
+     - 0
+     -
+     - 5,513
+   * - ``signoff-9`` ECO
+     - ECO on the mended top: stopped in detailed route (DRT-1231 on a frozen pin)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Blank cells were not recorded for that run. Records:
 
@@ -798,3 +834,9 @@ Blank cells were not recorded for that run. Records:
   and verdicts
 - ``release-1.rst``: the release bars of ``signoff`` on the layouts of ``signoff-8``, and DRC on more draws of each
   die's windows
+- ``ports-1.rst``: four defects seen at the ports and two found beside them, their causes, fixes and the testbench
+  checks that fail before the mend
+- ``top-route-6.rst``: the mended top's first layout, stopped after global route on cross-die paths into the
+  pixel input, and the registers that moved them
+- ``signoff-9.rst``: the lane and the mended top laid out again from an empty folder, the second hold pass, and
+  the ECO's layout that stopped in detailed route

@@ -2,20 +2,20 @@ name,figure,value
 murau_vqm,bench_pairs_per_kcycle,760
 murau_vqm,bench_score_latency,1547
 murau_vqm,bench_turnaround_cycles,1236
-murau_vqm,cell_area_um2,5587.76
+murau_vqm,cell_area_um2,5513.34
 murau_vqm,core_area_um2,60214.2
 murau_vqm,die_area_um2,61308.9
 murau_vqm,excepted_endpoints,219
 murau_vqm,exceptions,11
 murau_vqm,frame_cycles_4k,1.2573e+07
-murau_vqm,hold_slack_ns,0.005359
+murau_vqm,hold_slack_ns,0.0032
 murau_vqm,max_delays_ns,5.833
 murau_vqm,period_ns,0.833
-murau_vqm,power_mw,95.3288
-murau_vqm,setup_slack_ns,0.019867
-murau_vqm,synth_cells,33110
-murau_vqm,timed_endpoints,26092
-murau_vqm,wire_length_um,228169
+murau_vqm,power_mw,94.6937
+murau_vqm,setup_slack_ns,0.004295
+murau_vqm,synth_cells,33223
+murau_vqm,timed_endpoints,26068
+murau_vqm,wire_length_um,223904
 murau_vqm_eco,bench_pairs_per_kcycle,760
 murau_vqm_eco,bench_score_latency,1547
 murau_vqm_eco,bench_turnaround_cycles,1236
@@ -44,7 +44,7 @@ vqm_lane,excepted_endpoints,0
 vqm_lane,exceptions,2
 vqm_lane,hold_slack_ns,0.012113
 vqm_lane,period_ns,0.833
-vqm_lane,power_mw,63.8806
+vqm_lane,power_mw,63.8798
 vqm_lane,setup_slack_ns,0.023422
 vqm_lane,synth_cells,32776
 vqm_lane,timed_endpoints,20922
