@@ -90,8 +90,11 @@ Sign-off and project checks
    * - ``make handoff-frozen``
      - the frozen design's views written
 
-The flat timing reads a path inside the top 7.5 ps worse than the top's own sign-off, which times the lane by its
-views; every path that crosses the lane's edge keeps 44 ps or more. The path was not traced. The top's setup slack
+The flat timing's worst path runs from ``m_axis_blur_tready`` through its 430 ps input budget to
+``u_blur_skid/out_data[5]`` (-3.2 ps). The flat session starts the budget at the clock's propagated insertion
+(303.9 ps), while that flop's clock arrives at 260.0 ps, and the first hold pass put a delay buffer (``hold6539``,
+19.7 ps) on the input, so the path is 7.5 ps worse than in the top's own sign-off. Every path that crosses the
+lane's edge keeps 44 ps or more. No repair was tried. The top's setup slack
 fell from +19.9 ps in release 1.6 to +4.3 ps, after the pixel input's new logic and the hold passes' buffers.
 
 Not run
