@@ -196,6 +196,22 @@ proc eco_finish {} {
   }
   puts "ECO: $added cells added, $moved moved, $resized resized, $rerouted nets to route again"
 
+  # Route every net again, on its own guides, where the caller asks for it
+  # In an incremental run the router finds pin access only for the cells on touched nets. A frozen net that a
+  # repair pass rips up beside the new wires then has a pin without access point, and routing stops (DRT-1231).
+  if {[info exists ::eco_route_all] && $::eco_route_all} {
+    set cleared 0
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    set rerouted [expr {$rerouted + $cleared}]
+    puts "ECO: every net routed again, $cleared more nets cleared of their wires"
+  }
+
   global_route -end_incremental
   if {$rerouted > 0} {
     set passes [expr {[info exists ::route_passes] ? $::route_passes : 64}]

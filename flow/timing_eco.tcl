@@ -35,12 +35,13 @@ set before [netlist_snapshot]
 # cell whose output has little hold slack, since the faster cell shortens its hold paths too. The cells are read
 # from a path report, since reading paths as objects stopped OpenSTA with a segmentation fault at the top
 # (top-route-4).
-proc swap_late_cells {margin hold_floor} {
+proc swap_late_cells {margin hold_floor {from ""}} {
   global build dont_use_cells
   set block [ord::get_db_block]
   set report $build/reports/12_timing_eco_setup_paths.txt
+  set start [expr {$from eq "" ? {} : [list -from $from]}]
   report_checks -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin \
-    > $report
+    {*}$start > $report
   set file [open $report]
   set lines [split [read $file] \n]
   close $file
@@ -68,6 +69,20 @@ proc swap_late_cells {margin hold_floor} {
   return $swapped
 }
 
+# Setup margin of paths from the inputs at a level that holds the lane
+# Flat timing counts the port budgets from the mean clock arrival over every register, the lane's included. The
+# lane's registers arrive after the top's, so an input path read 7.5 ps worse there than in the top's own sign-off
+# (signoff-9). The inputs keep 10 ps more than the other paths.
+set input_margin [expr {$eco_setup_margin + ([llength $hardened_blocks] ? 10.0 : 0.0)}]
+
+# Swap cells on input paths that flat timing reads late
+proc swap_late_inputs {} {
+  global input_margin eco_hold_floor
+  set swapped [swap_late_cells $input_margin $eco_hold_floor [all_inputs]]
+  puts [format "Swapped %d cells on input paths under %.1f ps" $swapped $input_margin]
+  return $swapped
+}
+
 # Fix setup and slew in the first pass, and hold in the second
 # A slew buffer speeds up the paths behind it, but the repair leaves the driver's part of a split net with the
 # whole net's extracted wires, so that hold read 11 ps too well (lane-hold-1). Hold is therefore repaired only
@@ -90,6 +105,9 @@ if {$pass eq "setup"} {
     }
   }
   puts "Swapped $total cells to SLVT"
+  if {[swap_late_inputs]} {
+    read_spef $build/$stage.spef
+  }
 
   # Buffer or size the drivers of slow edges and heavy loads
   # The detailed route lengthens some nets beyond what repair saw on global routes. New nets are timed without
@@ -104,6 +122,10 @@ if {$pass eq "hold"} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 5
   puts [format "After hold repair: setup %.1f ps at SS, hold %.1f ps" [worst_slack -max -corner slow] \
     [worst_slack -min]]
+
+  # The new buffers' nets have no extracted wires yet, so the swaps take no fresh parasitics here: the timing
+  # printed after them is an estimate, and the next stage extracts again.
+  swap_late_inputs
 }
 
 # List the changes for the step that applies them on the routed database

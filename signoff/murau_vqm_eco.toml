@@ -23,7 +23,7 @@ gds = "$eco/final.gds"
 [frozen]
 start = "$frozen/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_dlm/mask_written*", "u_dlm/mask_coefficient*", "u_dlm/frame_waiting*", "u_dlm/read_coefficient*",
+except = ["u_dlm/mask_written*", "u_dlm/mask_coefficient*", "u_dlm/read_coefficient*",
   "u_dlm/u_mask/mask_gain*", "u_dlm/u_mask/scaled_*",
   "u_dlm/_09_*", "u_dlm/_10_*", "u_dlm/_11_*", "u_dlm/_12_*", "u_dlm/_13_*", "u_dlm/_14_*", "u_dlm/_15_*", "u_dlm/_16_*"]
 reason = "the ECO adds its registers as new sinks of the existing clock leaves, and removes the tie cells and buffers that drove bits 7:0 of the detail-loss unit's read data"

@@ -841,7 +841,10 @@ puts [format "ECO: setup %.1f ps at SS after repair, %d frozen cells given back 
   [worst_slack -max -corner slow] $restored]
 report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_electrical.txt
 
-# Legalize the new cells and route what changed
+# Legalize the new cells and route every net again on its guides
+# Routing only the touched nets stopped with DRT-1231 on a frozen flop's pin beside the new wires (signoff-9). The
+# frozen nets keep their global-route guides, so their new wires take the same ways.
+set eco_route_all 1
 eco_finish
 
 # Drop the nets that the removed cells left empty, now that the incremental global route has ended
