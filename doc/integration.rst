@@ -162,10 +162,10 @@ between transfers. Uncertainty is 30 ps for setup and 8 ps for hold on every clo
 core reset's own synchronizer. They are bounded to one core period with no hold check. In ``shift`` both ports must
 carry the same 200 MHz waveform, because the chains pass from the ``hclk`` tree to the ``clk`` tree.
 
-The clock trees are inside the block. At the slow corner the top's registers see ``clk`` on average 282.2 ps after
-the pin (``make clock-levels`` on ``signoff-7``). The targets are at most 350 ps of insertion and 80 ps of skew from
-the ``clk`` pin to every register and memory clock pin of both levels, and the routed levels reach 318.6 ps and
-56.1 ps. Account for the measured insertion when you balance the chip's tree to the block.
+The clock trees are inside the block. At the slow corner the top's registers see ``clk`` on average 276.3 ps after
+the pin (``make clock-levels`` on ``signoff-10``). The targets are at most 350 ps of insertion and 80 ps of skew from
+the ``clk`` pin to every register and memory clock pin of both levels, and the routed levels reach 308.2 ps and
+51.1 ps. Account for the measured insertion when you balance the chip's tree to the block.
 
 Port budgets
 ------------
@@ -217,7 +217,7 @@ constrained as driven by ``BUFx2_ASAP7_75t_L`` and every output as loaded with 4
      - one core period to the synchronizer, no hold check
 
 The minimum input and output delay is 0 ps on every port. The block meets every port budget in both modes at SS and
-FF in ``signoff-7``, with ``m_axis_blur_tready`` registered in the output stage.
+FF in ``signoff-10``, with ``m_axis_blur_tready`` registered in the output stage.
 
 Resets and modes
 ----------------
@@ -244,7 +244,7 @@ Both resets are active low and may be asserted alone, at any time, in any order.
        any request that the pulse cut off has finished.
 
 Hold ``scan_en`` low in functional operation. For scan shift, hold it high and clock both ``clk`` and ``hclk`` at
-200 MHz. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, hold 1,334 or 1,335 flops each, end in the
+200 MHz. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, hold 1,335 to 1,337 flops each, end in the
 core domain and invert, because the kit's scan flops have only an inverted output. One lockup latch joins the
 ``hclk`` part of chain 0 to its ``clk`` part.
 
@@ -274,32 +274,31 @@ The 3% drop limit per rail is shared as 2.4% for the top and 0.6% for the lane, 
      - run
    * - static drop, top
      - 2.4%
-     - 1.33% (VSS)
-     - ``signoff-7``
+     - 1.32% (VSS)
+     - ``signoff-10``
    * - static drop, lane
      - 0.6%
      - 0.45% (VSS)
-     - ``signoff-7``
+     - ``signoff-10``
    * - static drop, levels added
      - 3%
      - 1.77% (VSS)
-     - ``make levels-figures`` (``signoff-7``)
+     - ``make levels-figures`` (``signoff-10``)
    * - power of the block on the sustained workload at 1.2 GHz
      -
-     - 95.3 mW at the typical corner, with the lane
-     - ``signoff-7``
+     - 94.7 mW at the typical corner, with the lane
+     - ``signoff-10``
    * - power of the lane on the same workload
      -
      - 63.9 mW at the typical corner
-     - ``signoff-7``
+     - ``signoff-10``
 
 ECO figures
 -----------
 
 The ECO is built on the frozen top's routed database (``make eco-layout eco-gds``) and checked with
-``signoff/murau_vqm_eco.toml`` in the clean sign-off run ``signoff-7`` (records ``runs/eco-9.rst``,
-``runs/lane-hold-1.rst`` and ``runs/signoff-7.rst``). Its outline, pins, macro placement and lane are the frozen
-design's.
+``signoff/murau_vqm_eco.toml`` in run ``signoff-10`` (records ``runs/eco-9.rst`` and ``runs/signoff-10.rst``). Its
+outline, pins, macro placement and lane are the frozen design's.
 
 .. list-table::
    :header-rows: 1
@@ -309,26 +308,26 @@ design's.
      - frozen top
      - ECO top
    * - standard cells
-     - 37,309
-     - 38,823 (1,530 added, 16 removed, 0 moved)
+     - 36,535
+     - 38,089 (1,554 added, 16 removed, 0 moved)
    * - setup slack at SS, hold slack at FF
-     - +19.9 ps, +5.4 ps
-     - +6.6 ps, +5.4 ps
+     - +35.8 ps, +3.2 ps
+     - +6.5 ps, +2.8 ps
    * - static drop of the top, worse rail
-     - 1.33%
+     - 1.32%
      - 1.33%
    * - power on the sustained workload, TT
-     - 95.3 mW
-     - 95.7 mW
+     - 94.7 mW
+     - 95.0 mW
    * - clock insertion and skew across levels, SS
-     - 318.6 ps, 56.1 ps
-     - 320.4 ps, 54.9 ps (``make levels-eco``)
+     - 308.2 ps, 51.1 ps
+     - 308.2 ps, 47.5 ps (``make levels-eco``)
    * - scan chains
-     - 8 of 1,334 or 1,335 flops
-     - 8 of 1,334 to 1,439 flops
+     - 8 of 1,335 to 1,337 flops
+     - 8 of 1,335 to 1,440 flops
    * - flat timing, setup at SS and hold at FF
-     - +19.9 ps, +5.4 ps
-     - +6.6 ps, +5.4 ps
+     - +23.4 ps, +3.2 ps
+     - +6.5 ps, +2.8 ps
 
 The ECO's new flops join the existing clock leaves, so its clock insertion and spread stay close to the frozen
 design's. Balance your chip's tree to the block's clock pin as for the frozen design.
@@ -342,15 +341,16 @@ passes, and against a copy with one detail-loss memory moved by 2 um, which fail
 What was run and what rests on estimates
 -----------------------------------------
 
-Both levels and the ECO are built and checked by one ``make signoff`` from an empty build folder (run
-``signoff-7``, whose layouts and figures run ``signoff-8`` built again the same): the lane's whole sign-off ends in
-SIGNOFF PASS with 26 checks, the top's with 28 and the ECO's with 29. On the same layouts flat timing across the
-levels, the clocks across levels (318.6 ps insertion and 56.1 ps skew at SS for the frozen design, 320.4 ps and
-54.9 ps for the ECO), the scan shift simulation, the four-state reset check, the ECO's cell-move check and the summed
-figures pass. The four-state reset check through one frame and the register reads passes on the frozen and the
-ECO's RTL (run ``xcheck-1``). The final floorplan check passes except its utilization, 49.6% of the locked core
-against 52% +- 2 (50.0% with the ECO), so the block is not signed off. Both sets of views come from the folder of
-``signoff-8``, on which run ``release-1`` passed the release bars of ``signoff`` at both levels and on the ECO.
+Both levels and the ECO were built from an empty build folder in run ``signoff-9``, at commits whose RTL is
+today's, and run ``signoff-10`` built on from its stages: the top's last-violations stage and the ECO's layout again,
+and the lane's last-violations stage again with the same DEF. The steps of ``make signoff`` ran one by one there,
+not as one command. The lane's whole sign-off ends in SIGNOFF PASS with 28 checks, the top's with 29 and the ECO's
+with 30. On the same layouts flat timing across the levels, the clocks across levels (308.2 ps insertion and 51.1
+ps skew at SS for the frozen design, 308.2 ps and 47.5 ps for the ECO), the scan shift simulation, the four-state
+reset check on the frozen and the ECO's RTL, the ECO's cell-move check and the summed figures pass. The final
+floorplan check passes except its utilization, 49.5% of the locked core against 52% +- 2 (49.9% with the ECO), so
+the block is not signed off. Both sets of views come from the build folder of ``signoff-10``. The release bars of
+``signoff`` (run ``release-1``) were last run on the layouts of release 1.6, not on these.
 
 These figures rest on estimates:
 

@@ -950,16 +950,16 @@ Scan
 ----
 
 The design has full scan in eight chains of scan flops (``SDFH``), balanced within 10% and stitched by location after
-placement. The lane carries eight segments between ``scan_in[7:0]`` and ``scan_out[7:0]`` (569 or 570 flops each in
-the two-lane trial's first placement). The top's RTL chains ``scan_in[i]`` through segment ``i`` of ``u_lane`` to
-``scan_out[i]``, and the stitching keeps the lane first: each chain runs from ``scan_in[i]`` through the lane's
-segment, then through the top's own flops of one clock tree after the other, to ``scan_out[i]``. The AHB clock's flops
-come first and the core clock's last, so every chain ends in the core domain, where ``scan_out`` is timed. The one
-chain that holds the AHB flops passes from the lane to them without a latch, since the ``hclk`` tree clocks them long
-before the lane's registers, and from them to the core flops through a lockup latch clocked by ``hclk``. In the layout
-of run top-route-5 the chains hold 1,334 or 1,335 flops. No chain ends on the first stage of a synchronizer. Spare
-flops are not scan flops and stand on no chain. The kit's scan flops have only an inverted output, so the chains
-invert. Scan shift runs at 200 MHz with ``scan_en`` high, and every clock gate's test enable is ``scan_en``.
+placement. The lane carries eight segments between ``scan_in[7:0]`` and ``scan_out[7:0]`` (569 or 570 flops each in the
+two-lane trial's first placement). The top's RTL chains ``scan_in[i]`` through segment ``i`` of ``u_lane`` to
+``scan_out[i]``, and the stitching keeps the lane first: each chain runs from ``scan_in[i]`` through the lane's segment,
+then through the top's own flops of one clock tree after the other, to ``scan_out[i]``. The AHB clock's flops come first
+and the core clock's last, so every chain ends in the core domain, where ``scan_out`` is timed. The one chain that holds
+the AHB flops passes from the lane to them without a latch, since the ``hclk`` tree clocks them long before the lane's
+registers, and from them to the core flops through a lockup latch clocked by ``hclk``. In the layout of run signoff-10
+the chains hold 1,335 to 1,337 flops. No chain ends on the first stage of a synchronizer. Spare flops are not scan flops
+and stand on no chain. The kit's scan flops have only an inverted output, so the chains invert. Scan shift runs at
+200 MHz with ``scan_en`` high, and every clock gate's test enable is ``scan_en``.
 
 Clock tree
 ----------
@@ -1191,6 +1191,10 @@ fixes what remains on the extracted wires, in this order:
 2. Slew and capacitance. Drivers are sized or buffered to 10% inside their limits, since the detailed route
    lengthens some nets beyond what repair saw on global routes.
 3. Hold. The early paths that remain get delay buffers, to 5 ps of hold slack, as long as setup keeps 5 ps.
+4. Inputs, at the top. After each hold repair, cells on paths from the inputs with less than 15 ps of setup slack
+   are swapped to their SLVT twins under the same hold rule as in step 1. Flat timing counts the port budgets
+   from the mean clock arrival over the lane's registers too, which arrive after the top's, and read an input
+   path 7.5 ps worse than the top's own sign-off (run signoff-9), so the inputs keep 10 ps more.
 
 Setup and slew are fixed in a first pass and hold in a second, each on its own extraction. A slew buffer splits
 a net and speeds up the paths behind it, while the repair still times the driver's part with the whole net's
@@ -1202,7 +1206,9 @@ A level whose hold already meets the 5 ps margin gets no change from it.
 Each pass lists its edits as netlist changes and makes them again on the routed database, which no extraction
 has touched. Every existing cell is locked, the new and resized cells are legalized around them, the nets of
 added, moved or resized cells lose their wires, and only those nets are routed again, first globally and then in
-detail. The late change runs on the same procedures (``flow/eco.tcl``).
+detail. The late change runs on the same procedures (``flow/eco.tcl``), but routes every net again on its kept
+global-route guides: in an incremental route the router finds pin access only for the cells on touched nets, and
+a frozen net that a repair pass ripped up beside the new wires stopped it (DRT-1231, run signoff-9).
 
 Power
 -----

@@ -134,9 +134,10 @@ inverted value (for example ``mask_sum_n``).
 Every output goes to ``build/flow/murau_vqm_eco``. ``ECO_FROZEN`` names the folder of the frozen ``final.odb``
 (``build/flow/murau_vqm`` by default), and ``BLOCKS_DIR`` the lane's views, as for the frozen top.
 
-``flow/murau_vqm_eco/synth.tcl`` maps the logic with yosys to the slow-corner SLVT cells and LVT flops, with the
-flow's delay script for ABC and without the cells that the frozen flow may not use, and ``flow/murau_vqm_eco/delta_cells.py`` turns the netlist into a cell list in which
-each flop has its RTL register name. ``flow/murau_vqm_eco/eco.tcl`` then makes the change and prints each step:
+``flow/murau_vqm_eco/synth.tcl`` maps the logic with yosys to the slow-corner SLVT cells and LVT flops, with the flow's
+delay script for ABC and without the cells that the frozen flow may not use, and ``flow/murau_vqm_eco/delta_cells.py``
+turns the netlist into a cell list in which each flop has its RTL register name. ``flow/murau_vqm_eco/eco.tcl`` then
+makes the change and prints each step:
 
 #. It removes the fill and the free rows' placement blockage, and locks every placed cell (``eco_begin``).
 #. It finds the frozen nets by the names of their registers and unit ports, and moves to the new stage every load
@@ -160,8 +161,10 @@ each flop has its RTL register name. ``flow/murau_vqm_eco/eco.tcl`` then makes t
 #. The new cells are legalized, and ``repair_design`` and ``repair_timing`` size and buffer them on estimated
    wires. Repair may change only the cells and nets of the change: every frozen cell and every net with a frozen
    pin is marked ``dont_touch`` while it runs.
-#. ``eco_finish`` legalizes only the new cells and routes the changed nets again. The shared timing stage
-   (``12_timing_eco``, setup and slew, then hold) and the final stage follow as for every level.
+#. ``eco_finish`` legalizes only the new cells, routes the changed nets again globally, and then routes every
+   net in detail on its global-route guides, the frozen nets on the guides that they kept. Routing only the
+   changed nets stopped with DRT-1231 on a frozen pin. The shared timing stage (``12_timing_eco``, setup and
+   slew, then hold) and the final stage follow as for every level.
 
 Sign-off reads ``signoff/murau_vqm_eco.toml``, whose ``[frozen]`` table holds the ports, pins, pin order,
 outline, placement and clock tree of the frozen top. To check your own build:

@@ -755,6 +755,33 @@ only. The records beside this file give the cause and the fix.
      -
      -
      -
+   * - ``signoff-10`` lane
+     - lane's last-violations stage run again (no change): SIGNOFF PASS, 28 checks
+     - +23.4
+     - 0
+     - +12.1
+     - 0
+     - 0
+     -
+     - 5,337
+   * - ``signoff-10`` top
+     - SLVT swaps on input paths after each hold pass: SIGNOFF PASS, 29 checks
+     - +35.8
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 36,535
+     - 5,513
+   * - ``signoff-10`` ECO
+     - ECO on the mended top, every net routed again on its guides: SIGNOFF PASS, 30 checks
+     - +6.5
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 38,089
+     - 5,721
 
 Blank cells were not recorded for that run. Records:
 
@@ -785,7 +812,8 @@ Blank cells were not recorded for that run. Records:
 - ``top-ports-1.rst``: the top's port paths at SS, their logic depth and reach, and why the timing stage swapped no
   cell on the worst one
 - ``lane-cts-2.rst``: the lane's tree built by stages from measured stage delays, judged at the clock-tree stage
-- ``mutants-3.rst``: the top's mutants and coverage with the blurred-luma output stage, and the bench checks it called for
+- ``mutants-3.rst``: the top's mutants and coverage with the blurred-luma output stage, and the bench checks it
+  called for
 - ``lane-route-6.rst``: the lane routed on its new tree, its whole sign-off, and the drop miss at a tap buffer
 - ``top-route-5.rst``: the top with the output stage and the tree built by stages, clocks across levels and flat
   timing met, and the three misses that the new tree brought
@@ -840,3 +868,5 @@ Blank cells were not recorded for that run. Records:
   pixel input, and the registers that moved them
 - ``signoff-9.rst``: the lane and the mended top laid out again from an empty folder, the second hold pass, and
   the ECO's layout that stopped in detailed route
+- ``signoff-10.rst``: SLVT swaps on the top's input paths for flat timing, the ECO routed again whole on its
+  guides, and the sign-off of all three layouts

@@ -11,29 +11,29 @@ murau_vqm,frame_cycles_4k,1.2573e+07
 murau_vqm,hold_slack_ns,0.0032
 murau_vqm,max_delays_ns,5.833
 murau_vqm,period_ns,0.833
-murau_vqm,power_mw,94.6937
-murau_vqm,setup_slack_ns,0.004295
+murau_vqm,power_mw,94.693
+murau_vqm,setup_slack_ns,0.035767
 murau_vqm,synth_cells,33223
 murau_vqm,timed_endpoints,26068
-murau_vqm,wire_length_um,223904
+murau_vqm,wire_length_um,223905
 murau_vqm_eco,bench_pairs_per_kcycle,760
 murau_vqm_eco,bench_score_latency,1547
 murau_vqm_eco,bench_turnaround_cycles,1236
-murau_vqm_eco,cell_area_um2,5802.74
+murau_vqm_eco,cell_area_um2,5721.13
 murau_vqm_eco,core_area_um2,60214.2
 murau_vqm_eco,die_area_um2,61308.9
 murau_vqm_eco,excepted_endpoints,219
 murau_vqm_eco,exceptions,11
 murau_vqm_eco,frame_cycles_4k,1.2573e+07
 murau_vqm_eco,frozen_cells_moved_pct,0.0428851
-murau_vqm_eco,hold_slack_ns,0.005358
+murau_vqm_eco,hold_slack_ns,0.002815
 murau_vqm_eco,max_delays_ns,5.833
 murau_vqm_eco,period_ns,0.833
-murau_vqm_eco,power_mw,95.688
-murau_vqm_eco,setup_slack_ns,0.00659
-murau_vqm_eco,synth_cells,34271
-murau_vqm_eco,timed_endpoints,26672
-murau_vqm_eco,wire_length_um,259778
+murau_vqm_eco,power_mw,95.0315
+murau_vqm_eco,setup_slack_ns,0.006507
+murau_vqm_eco,synth_cells,34130
+murau_vqm_eco,timed_endpoints,26644
+murau_vqm_eco,wire_length_um,252695
 vqm_lane,bench_pairs_per_kcycle,760
 vqm_lane,bench_score_latency,1547
 vqm_lane,bench_turnaround_cycles,1236
