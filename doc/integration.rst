@@ -341,16 +341,16 @@ passes, and against a copy with one detail-loss memory moved by 2 um, which fail
 What was run and what rests on estimates
 -----------------------------------------
 
-Both levels and the ECO were built from an empty build folder in run ``signoff-9``, at commits whose RTL is
-today's, and run ``signoff-10`` built on from its stages: the top's last-violations stage and the ECO's layout again,
-and the lane's last-violations stage again with the same DEF. The steps of ``make signoff`` ran one by one there,
-not as one command. The lane's whole sign-off ends in SIGNOFF PASS with 28 checks, the top's with 29 and the ECO's
-with 30. On the same layouts flat timing across the levels, the clocks across levels (308.2 ps insertion and 51.1
-ps skew at SS for the frozen design, 308.2 ps and 47.5 ps for the ECO), the scan shift simulation, the four-state
-reset check on the frozen and the ECO's RTL, the ECO's cell-move check and the summed figures pass. The final
-floorplan check passes except its utilization, 49.5% of the locked core against 52% +- 2 (49.9% with the ECO), so
-the block is not signed off. Both sets of views come from the build folder of ``signoff-10``. The release bars of
-``signoff`` (run ``release-1``) were last run on the layouts of release 1.6, not on these.
+Both levels and the ECO were built from an empty build folder in run ``signoff-9``, at commits whose RTL is today's, and
+run ``signoff-10`` built on from its stages: the top's last-violations stage and the ECO's layout again, and the lane's
+last-violations stage again with the same DEF. One ``make signoff`` then ran every step on these layouts. The lane's
+whole sign-off ends in SIGNOFF PASS with 28 checks, the top's with 30 and the ECO's with 31. On the same layouts flat
+timing across the levels, the clocks across levels (308.2 ps insertion and 51.1 ps skew at SS for the frozen design,
+308.2 ps and 47.5 ps for the ECO), the scan shift simulation, the four-state reset check on the frozen and the ECO's
+RTL, the ECO's cell-move check and the summed figures pass. The final floorplan check passes except its utilization,
+49.5% of the locked core against 52% +- 2 (49.9% with the ECO), so the block is not signed off. Both sets of views come
+from the build folder of ``signoff-10``. The release bars of ``signoff`` (run ``release-1``) were last run on the
+layouts of release 1.6, not on these.
 
 These figures rest on estimates:
 

@@ -765,7 +765,7 @@ only. The records beside this file give the cause and the fix.
      -
      - 5,337
    * - ``signoff-10`` top
-     - SLVT swaps on input paths after each hold pass: SIGNOFF PASS, 29 checks
+     - SLVT swaps on input paths after each hold pass: SIGNOFF PASS, 30 checks
      - +35.8
      - 0
      - +3.2
@@ -774,7 +774,7 @@ only. The records beside this file give the cause and the fix.
      - 36,535
      - 5,513
    * - ``signoff-10`` ECO
-     - ECO on the mended top, every net routed again on its guides: SIGNOFF PASS, 30 checks
+     - ECO on the mended top, every net routed again on its guides: SIGNOFF PASS, 31 checks
      - +6.5
      - 0
      - +2.8

@@ -98,9 +98,27 @@ output gave the same.
 ``make handoff`` wrote the views of both designs from these layouts, and ``make routed-pictures`` drew the three
 GDS again; the lane's picture came out the same.
 
+One make signoff
+----------------
+
+After the runs above, one ``make signoff`` ran at commit 18f079e with the layouts in place, so it rebuilt nothing
+and ran every step in 6,275 s. It failed only in ``levels`` and ``levels-eco``, on the utilization:
+
+.. code-block:: text
+
+   SIGNOFF PASS vqm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS murau_vqm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS murau_vqm_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   FAIL utilization: 49.5% of the core (cells 5513 + 1 lanes x 5337, macros 4916 + 1 x 14045 um2), target 52% +- 2
+   FAIL utilization: 49.9% of the core (cells 5721 + 1 lanes x 5337, macros 4916 + 1 x 14045 um2), target 52% +- 2
+   make signoff: failed: levels levels-eco
+
+Here ``record`` compared each run's figures with ``runs/signoff.csv`` and passed, which is the one check more
+than in the recorded runs. Every other step (scan shift, four-state reset, flat timing, clock across levels,
+summed figures, the ECO's cell moves) passed with the figures above.
+
 Not run
 -------
 
-``signoff --release`` and the extra DRC draws of ``release-1``; the whole ``make signoff`` as one command (its
-steps ran one by one, as in ``signoff-9``); ``make clock-pictures``, since no clock wire of the lane or the frozen
-top changed.
+``signoff --release`` and the extra DRC draws of ``release-1``; ``make clock-pictures``, since no clock wire of the
+lane or the frozen top changed; a rebuild of the layouts from an empty folder.
