@@ -20,7 +20,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    // interface limits
    localparam real RST_N_MIN_NS = 8.0;
    localparam real CORE_RESET_SEEN_NS = 6.0;
-@@ -191,6 +197,7 @@
+@@ -192,6 +198,7 @@
    logic [127:0] model [0:MAX_VECTORS-1];
    logic [47:0] config_writes [0:MAX_CONFIG-1];
    logic [39:0] frame_words [0:MAX_FRAMES*FRAME_WORDS-1];
@@ -28,7 +28,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
  
    // case structure
    int pair_count;
-@@ -202,6 +209,7 @@
+@@ -203,6 +210,7 @@
    int stripe_count;
    int width_max;
    int case_num_vectors;
@@ -36,16 +36,16 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    int pair_interior [0:MAX_PAIRS-1];
    int pair_produces [0:MAX_PAIRS-1];
    int pair_width [0:MAX_PAIRS-1];
-@@ -232,6 +240,8 @@
+@@ -233,6 +241,8 @@
    int source_blur_start [0:MAX_FRAMES];
    int source_prev_start [0:MAX_FRAMES];
    bit source_first [0:MAX_FRAMES-1];
 +  logic [31:0] source_masks [0:MAX_FRAMES-1];
 +  logic [31:0] broken_mask;
    int source_frame_count;
-   int broken_row_length [0:GEOMETRY_ROWS-1];
+   int broken_row_length [0:GEOMETRY_ROWS_MAX-1];
    int broken_rows;
-@@ -415,6 +425,7 @@
+@@ -416,6 +426,7 @@
    bit window_requested;
    realtime window_request_time;
    logic [127:0] model_mirror [0:MAX_VECTORS-1];
@@ -53,7 +53,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    logic [31:0] scale_mirror [0:5];
    logic [31:0] offset_mirror [0:5];
  
-@@ -489,6 +500,7 @@
+@@ -490,6 +501,7 @@
    // Read the case files and derive frame, stripe and sample tables
    task automatic load_case();
      string folder;
@@ -61,7 +61,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      folder = {"tests/cases/", case_name, "/"};
      for (int i = 0; i < 8; i++) header[i] = 32'hFFFF_FFFF;
      $readmemh({folder, "header.hex"}, header);
-@@ -516,6 +528,16 @@
+@@ -517,6 +529,16 @@
      if (config_count > 0) $readmemh({folder, "config.hex"}, config_writes);
      $readmemh({folder, "frames.hex"}, frame_words);
  
@@ -78,7 +78,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      // every frame of a case file follows the geometry rules
      for (int f = 0; f < MAX_FRAMES; f++) frame_undefined[f] = 0;
      derive_case(1);
-@@ -685,6 +707,7 @@
+@@ -686,6 +708,7 @@
        source_prev_start[f] = frame_prev_start[f];
      end
      for (int f = 0; f < frame_count; f++) source_first[f] = frame_first[f];
@@ -86,7 +86,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    endfunction
  
    function automatic void compose_start();
-@@ -715,6 +738,7 @@
+@@ -716,6 +739,7 @@
      for (int w = 0; w < FRAME_WORDS; w++)
        frame_words[frame_count * FRAME_WORDS + w] = source_words[frame * FRAME_WORDS + w];
      if (tag >= 0) frame_words[frame_count * FRAME_WORDS][39:32] = 8'(tag);
@@ -94,7 +94,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      frame_count++;
    endfunction
  
-@@ -752,6 +776,7 @@
+@@ -753,6 +777,7 @@
          blur_samples[blur_count++] = 20'(1 << BLUR_UNDEFINED_BIT) | 20'(c == width - 17 ? 1 << 16 : 0);
      for (int w = 0; w < FRAME_WORDS; w++) frame_words[frame_count * FRAME_WORDS + w] = 0;
      frame_words[frame_count * FRAME_WORDS][39:32] = 8'(tag);
@@ -102,7 +102,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      frame_undefined[frame_count] = 1;
      frame_count++;
    endfunction
-@@ -988,6 +1013,9 @@
+@@ -989,6 +1014,9 @@
      for (int v = 0; v < MAX_VECTORS; v++) begin
        model_mirror[v] = 0;
      end
@@ -112,7 +112,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      for (int i = 0; i < 6; i++) begin
        scale_mirror[i] = 0;
        offset_mirror[i] = 0;
-@@ -2218,6 +2246,27 @@
+@@ -2219,6 +2247,27 @@
      end
    endtask
  
@@ -140,7 +140,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    // Run shared procedures in one service process. Verilator inlines every task call into its caller, and with the
    // procedures inlined at each call the bench takes minutes to build.
    localparam int SERVICE_WINDOW_OPEN = 1;
-@@ -2228,6 +2277,8 @@
+@@ -2229,6 +2278,8 @@
    localparam int SERVICE_RUN_FRAMES = 6;
    localparam int SERVICE_CHECK_AFTER_SCORE = 7;
    localparam int SERVICE_FINISH_STREAMS = 8;
@@ -149,7 +149,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
  
    task automatic call_service(int operation, int number = 0, bit flag = 0, logic [127:0] vector = 0, string text = "");
      service_operation = operation;
-@@ -2254,6 +2305,8 @@
+@@ -2255,6 +2306,8 @@
        else if (service_operation == SERVICE_RUN_FRAMES) run_frames_steps(service_number, service_flag);
        else if (service_operation == SERVICE_CHECK_AFTER_SCORE) check_after_score_steps(service_number);
        else if (service_operation == SERVICE_FINISH_STREAMS) finish_streams_steps();
@@ -158,7 +158,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
        service_done = 1;
      end
    end
-@@ -2290,6 +2343,14 @@
+@@ -2291,6 +2344,14 @@
      call_service(SERVICE_FINISH_STREAMS);
    endtask
  
@@ -173,7 +173,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    // Run the long procedures of the tests in a process of their own too, so that each is built once
    localparam int PROCEDURE_HRESETN_SWEEPS = 1;
    localparam int PROCEDURE_GEOMETRY_PASS = 2;
-@@ -2950,17 +3011,20 @@
+@@ -2951,17 +3012,20 @@
        address[count] = ADDR_OFFSET + 13'(4 * i);
        reset_value[count++] = 0;
      end
@@ -196,7 +196,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      address[count++] = 13'h0FC;
      address[count++] = 13'h160;
      address[count++] = 13'h3A4;
-@@ -2968,12 +3032,21 @@
+@@ -2969,12 +3033,21 @@
      address[count++] = 13'hFFC;
    endfunction
  
@@ -218,7 +218,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    // Reset values, access rules and read-back of every register
    task automatic check_register_map();
      logic [12:0] address [0:63];
-@@ -3003,7 +3076,7 @@
+@@ -3004,7 +3077,7 @@
        ahb_access(1, ADDR_WINDOW, 32'h1, unused, outcome, i == 0 ? 2'b10 : 2'(i - 1), 3'b010, i != 0);
      reg_check(ADDR_WINDOW, 0, "WINDOW after cycles that were no transfer");
  
@@ -227,7 +227,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      for (int i = 1; i < count; i++)
        reg_write(address[i], address[i] == ADDR_WINDOW ? 32'hFFFF_FFFE : 32'hFFFF_FFFF,
                  window_register(address[i]) ? AHB_ERROR : AHB_OKAY);
-@@ -3014,7 +3087,19 @@
+@@ -3015,7 +3088,19 @@
        reg_read(ADDR_MODEL + 13'(i * 'h554), value, AHB_ERROR);
      end
      for (int i = 0; i < count; i++)
@@ -248,7 +248,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      for (int i = 0; i < 24; i += 7) reg_check(ADDR_TOTAL + 13'(4 * i), 0, "TOTAL after a write");
      reg_write(ADDR_WINDOW, 32'hFFFF_FFFE);
      reg_check(ADDR_WINDOW, 0, "WINDOW after a write of its unused bits");
-@@ -3028,16 +3113,17 @@
+@@ -3029,16 +3114,17 @@
      reg_check(ADDR_BIAS, 32'hA5A5_5A5A, "BIAS written with a byte size at a byte address");
      for (int round = 0; round < 2; round++) begin
        for (int i = 0; i < named; i++) begin
@@ -269,7 +269,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      end
  
      // a read returns the stored vector, never the staging register
-@@ -3051,11 +3137,14 @@
+@@ -3052,11 +3138,14 @@
      model_mirror[252] = 128'h5A5A_0003_5A5A_0002_5A5A_0001_5A5A_0000;
      for (int v = 251; v < 256; v++) if (v != 254) check_vector(v, model_mirror[v], "after a commit");
  
@@ -285,7 +285,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
    endtask
  
    // The model window against a frame in flight, and a frame held at its eof pair
-@@ -3400,9 +3489,261 @@
+@@ -3419,9 +3508,261 @@
      geometry_passes();
    endtask
  
@@ -547,7 +547,7 @@ diff -ruN a/tb/murau_vqm_tb.sv b/tb/murau_vqm_tb.sv
      return "small";
    endfunction
  
-@@ -3437,6 +3778,9 @@
+@@ -3456,6 +3797,9 @@
      else if (test_name == "pause") test_pause();
      else if (test_name == "edge") test_edge();
      else if (test_name == "geometry") test_geometry();

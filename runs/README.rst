@@ -870,3 +870,5 @@ Blank cells were not recorded for that run. Records:
   the ECO's layout that stopped in detailed route
 - ``signoff-10.rst``: SLVT swaps on the top's input paths for flat timing, the ECO routed again whole on its
   guides, and the sign-off of all three layouts
+- ``heights-1.rst``: geometry pass 8, heights that leave an odd number of rows at one scale, and the fault in the
+  detail-loss issue's row parity that it catches

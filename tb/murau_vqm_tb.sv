@@ -64,6 +64,7 @@ module murau_vqm_tb;
 
   // frames that break the geometry rules
   localparam int GEOMETRY_ROWS = 64;
+  localparam int GEOMETRY_ROWS_MAX = 72;
   localparam int STOP_CYCLES = 20000;
   localparam int PRESSURE_LOW_CYCLES = 3000;
   localparam int PRESSURE_PERIOD_CYCLES = 5000;
@@ -233,7 +234,7 @@ module murau_vqm_tb;
   int source_prev_start [0:MAX_FRAMES];
   bit source_first [0:MAX_FRAMES-1];
   int source_frame_count;
-  int broken_row_length [0:GEOMETRY_ROWS-1];
+  int broken_row_length [0:GEOMETRY_ROWS_MAX-1];
   int broken_rows;
 
   // pseudo-random source
@@ -3272,10 +3273,21 @@ module murau_vqm_tb;
     finish_streams();
   endtask
 
+  // Heights that are not a multiple of 16, each odd at one scale: 65 rows at scale 0, 66 (33 rows) at scale 1,
+  // 68 (17 rows) at scale 2 and 72 (9 rows) at scale 3
+  function automatic int odd_scale_rows(int variant);
+    case (variant)
+      8: return 65;
+      9: return 66;
+      10: return 68;
+      default: return 72;
+    endcase
+  endfunction
+
   // Set the rows and row lengths of a broken frame of one stripe, and say whether its last pair has eof
   function automatic bit broken_variant(int variant);
-    broken_rows = variant == 6 ? 2 : variant == 7 ? 8 : GEOMETRY_ROWS;
-    for (int r = 0; r < GEOMETRY_ROWS; r++)
+    broken_rows = variant == 6 ? 2 : variant == 7 ? 8 : variant >= 8 ? odd_scale_rows(variant) : GEOMETRY_ROWS;
+    for (int r = 0; r < GEOMETRY_ROWS_MAX; r++)
       broken_row_length[r] = variant == 2 ? 240 : variant == 4 ? 272 : variant >= 6 ? 64 : 256;
     if (variant == 0) broken_row_length[5] = 240;
     if (variant == 1) broken_row_length[5] = 224;
@@ -3285,7 +3297,8 @@ module murau_vqm_tb;
   endfunction
 
   // Each pass is a list of frames: broken frames (B and their variant) and frames of the small case (S, its frame
-  // number and a tag that replaces the case's, unless -1, or F for the same frame with stray flags)
+  // number and a tag that replaces the case's, unless -1, or F for the same frame with stray flags). Broken
+  // variants may have two digits.
   function automatic string geometry_plan(int pass);
     case (pass)
       0: return "B0 S0 S1 B0 S2 B1 S0 S1 S2";
@@ -3294,7 +3307,8 @@ module murau_vqm_tb;
       3: return "B4 S0 S1";
       4: return "B5 S0:2 S1:3";
       5: return "B6 B6 S0 B7 B7 S1";
-      default: return "F0 F1 F2";
+      6: return "F0 F1 F2";
+      default: return "B8 S0 B9 S0 B10 S0 B11 S0";
     endcase
   endfunction
 
@@ -3306,7 +3320,8 @@ module murau_vqm_tb;
       3: return "a stripe of 272 columns";
       4: return "a frame without eof, so the next sof must start a frame of its own";
       5: return "two frames of 2 rows, then two of 8 rows, in 64-column stripes";
-      default: return "sof, sos, first and tags on pairs that do not start a stripe";
+      6: return "sof, sos, first and tags on pairs that do not start a stripe";
+      default: return "frames of 65, 66, 68 and 72 rows, each with an odd number of rows at one scale";
     endcase
   endfunction
 
@@ -3324,9 +3339,13 @@ module murau_vqm_tb;
     broken = 0;
     for (int i = 0; i < plan.len(); i++) begin
       kind = plan[i];
-      number = plan[i + 1] - "0";
+      number = 0;
       tag = -1;
-      i += 2;
+      i++;
+      while (i < plan.len() && plan[i] >= "0" && plan[i] <= "9") begin
+        number = 10 * number + plan[i] - "0";
+        i++;
+      end
       if (i < plan.len() && plan[i] == ":") begin
         tag = plan[i + 1] - "0";
         i += 2;
@@ -3355,7 +3374,7 @@ module murau_vqm_tb;
     keep_source();
     load_model();
     pace_strict = 0;
-    for (int pass = 0; pass < 7; pass++) begin
+    for (int pass = 0; pass < 8; pass++) begin
       compose_plan(pass);
       geometry_pass(geometry_title(pass), pass == 1 ? 1 : -1);
     end
